@@ -37,13 +37,14 @@ FORCE:
 run_stage = mkdir -p $(LOGS) && $(PNR) $(1) > $(LOGS)/$(2).log 2>&1 \
   || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 
-.PHONY: floorplan grid place cts route final gds views check-floorplan picture outline
+.PHONY: floorplan grid place cts route eco final gds views check-floorplan picture outline
 
 floorplan: $(BUILD)/2_floorplan.odb
 grid: $(BUILD)/3_grid.odb
 place: $(BUILD)/4_placed.odb
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_routed.odb
+eco: $(BUILD)/6_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/6_final_$(corner).lib)
@@ -71,9 +72,14 @@ $(BUILD)/6_routed.odb: $(call stamp,$(BUILD)/5_cts.odb $(SETTINGS) flow/route.tc
 	$(call run_stage,flow/route.tcl,6_routed)
 	grep -E '^(timing |congested gcells|antenna violations|routing violations)' $(LOGS)/6_routed.log
 
+# the last misses, mended on the routed database
+$(BUILD)/6_eco.odb: $(call stamp,$(BUILD)/6_routed.odb $(SETTINGS) flow/eco.tcl $(SDC) $(SHIFT_SDC) $(ROUTE_HOOK))
+	$(call run_stage,flow/eco.tcl,6_eco)
+	grep -E '^(eco: |timing |routing violations|antenna violations)' $(LOGS)/6_eco.log
+
 FINAL := $(addprefix $(BUILD)/6_final,.odb .def .v .sdc .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
 
-$(FINAL) &: $(call stamp,$(BUILD)/6_routed.odb $(SETTINGS) flow/final.tcl $(SDC) $(SHIFT_SDC))
+$(FINAL) &: $(call stamp,$(BUILD)/6_eco.odb $(SETTINGS) flow/final.tcl $(SDC) $(SHIFT_SDC))
 	$(call run_stage,flow/final.tcl,6_final)
 	grep -E '^(timing |Design area)' $(LOGS)/6_final.log
 
@@ -109,8 +115,8 @@ outline: $(BUILD)/1_synth.v
 
 # routed layout against the landing rules
 check-route: $(BUILD)/6_final.odb
-	DATABASE=$(BUILD)/6_routed.odb ROUTE_LOG=$(LOGS)/6_routed.log TIMING_LOG=$(LOGS)/6_final.log \
-	  ROUTE_DRC=$(BUILD)/reports/6_route_drc.rpt $(PNR) scripts/check_route.tcl > $(LOGS)/check_route.log 2>&1; \
+	DATABASE=$(BUILD)/6_eco.odb ROUTE_LOG=$(LOGS)/6_eco.log TIMING_LOG=$(LOGS)/6_final.log \
+	  ROUTE_DRC=$(BUILD)/reports/6_eco_drc.rpt $(PNR) scripts/check_route.tcl > $(LOGS)/check_route.log 2>&1; \
 	  status=$$?; grep -vE '^(\[|read |generated-by)' $(LOGS)/check_route.log; exit $$status
 
 # sign-off

@@ -284,6 +284,11 @@ set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopM
 set route_setup_margin 0.5
 set extracted_setup_margin 0.05
 set antenna_cell sg13g2_antennanp
+# A port meets one buffer or delay cell and nothing else; the ECO stage
+# buffers any that lost theirs with this cell.
+set port_buffer sg13g2_buf_2
+set test_control_ports {scan_en test_mode}
+set port_buffer_pattern {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_[0-9]+)$}
 set antenna_ratio_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

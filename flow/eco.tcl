@@ -1,0 +1,111 @@
+source flow/settings.tcl
+set_thread_count $late_thread_count
+
+# ECO on the routed database
+# The routing stage's last round repairs timing on extracted wires, not
+# the capacitance and slew limits, and placement's logic rebuild can take
+# a port's buffer into the logic behind it. This stage mends both on the
+# routed design: it buffers each port that meets logic directly, repairs
+# the limits on extracted wires, and routes again only the nets that
+# changed.
+read_db $build_dir/6_routed.odb
+read_corners
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+set_dont_use $dont_use
+apply_padding
+file mkdir $build_dir/reports
+if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
+  source $::env(ROUTE_HOOK)
+}
+
+proc extract_and_report {stem} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  read_corner_parasitics $stem
+  foreach corner $::corners {
+    file delete ${stem}_$corner.spef
+  }
+  report_modes
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+}
+
+# Ports that meet anything but buffers: an input whose loads are not all
+# buffers, or an output whose driver is not one. Clock ports feed the
+# root buffers of their trees, and the test controls are held by case
+# analysis in every mode, as port buffering leaves them.
+proc unbuffered_ports {} {
+  set block [ord::get_db_block]
+  set skipped $::test_control_ports
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend skipped [get_full_name $source]
+    }
+  }
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $skipped || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set cells 0
+    set buffered 1
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      incr cells
+      if {![regexp $::port_buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 0
+      }
+    }
+    if {$cells == 0 || !$buffered} {
+      lappend ports [$bterm getName]
+    }
+  }
+  return $ports
+}
+
+puts "eco: before"
+extract_and_report $build_dir/6_eco_before
+
+remove_fillers
+global_route -start_incremental
+
+# port buffers
+set port_buffers {}
+foreach port [unbuffered_ports] {
+  set buffer [insert_buffer -buffer_cell $port_buffer -net $port \
+    -buffer_name ${port}_port -net_name ${port}_port]
+  lappend port_buffers $buffer
+  puts "eco: port $port buffered by [get_full_name $buffer]"
+}
+if {[llength $port_buffers] > 0} {
+  set_dont_touch $port_buffers
+}
+
+# capacitance and slew limits on extracted wires
+repair_design
+
+detailed_placement
+global_route -end_incremental
+filler_placement $fill_cells
+check_placement
+global_connect
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc [file normalize $build_dir/reports/6_eco_drc.rpt] \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+puts "routing violations: [detailed_route_num_drvs]"
+puts "antenna violations: [check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt]"
+
+# The database is written ahead of extraction, which drops the router's
+# patches.
+write_db $build_dir/6_eco.odb
+
+puts "eco: after"
+extract_and_report $build_dir/6_eco_after
+puts "eco: ports without a buffer: [llength [unbuffered_ports]] [unbuffered_ports]"
