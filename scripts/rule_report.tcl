@@ -201,9 +201,19 @@ foreach layer [$tech getLayers] {
   }
 }
 set unrouted_trunks 0
+# Routing layers below the lowest trunk layer, and above the highest.
+set trunk_bottom [lsearch $layer_names [lindex $trunk_layers 0]]
+set trunk_top [lsearch $layer_names [lindex $trunk_layers end]]
+if {$trunk_bottom < 0 || $trunk_top < 0} {
+  unreadable "trunk layers $trunk_layers are not routing layers of the technology"
+}
+set below_layers [lrange $layer_names 0 [expr {$trunk_bottom - 1}]]
 set off_trunk_nets {}
 set off_length 0
+set below_length 0
+set above_length 0
 set off_longest 0
+set off_longest_where {}
 foreach net $trunk_nets {
   set shapes [net_shapes $net]
   if {[llength $shapes] == 0} {
@@ -221,7 +231,15 @@ foreach net $trunk_nets {
     if {$layer ni $trunk_layers} {
       set off 1
       set off_length [expr {$off_length + $length}]
-      set off_longest [expr {max($off_longest, $length)}]
+      if {$layer in $below_layers} {
+        set below_length [expr {$below_length + $length}]
+      } else {
+        set above_length [expr {$above_length + $length}]
+      }
+      if {$length > $off_longest} {
+        set off_longest $length
+        set off_longest_where "on $layer in [$net getName]"
+      }
     }
   }
   if {$off} {
@@ -246,8 +264,9 @@ set sink_summary [lmap master [lsort [array names sink_masters]] {list $master $
 puts "  clock sinks by master: [join $sink_summary {, }]"
 puts [format "  clock nets walked: %d, trunk nets: %d, unrouted trunk nets: %d" \
   [llength $clock_nets] [llength $trunk_nets] $unrouted_trunks]
-puts [format "  trunk wire off %s: %.2f um on %d nets, longest segment %.2f um %s" [join $trunk_layers { and }] \
-  [microns $off_length] [llength $off_trunk_nets] [microns $off_longest] [lrange $off_trunk_nets 0 4]]
+puts [format "  trunk wire off %s: %.2f um on %d nets (%.2f um below, %.2f um above), longest segment %.2f um %s" \
+  [join $trunk_layers { and }] [microns $off_length] [llength $off_trunk_nets] \
+  [microns $below_length] [microns $above_length] [microns $off_longest] $off_longest_where]
 
 # padding
 # Antenna diodes and any other cell count as neighbours. Only fill cells
@@ -476,7 +495,8 @@ puts ""
 puts [format "  %-34s %12s %8s" rule figure result]
 set failed 0
 foreach {rule figure ok} [list \
-  "trunk wire off [join $trunk_layers /] (um)" [format %.2f [microns $off_length]] [expr {$off_length == 0}] \
+  "trunk wire below [lindex $trunk_layers 0] (um)" [format %.2f [microns $below_length]] [expr {$below_length == 0}] \
+  "trunk wire above [lindex $trunk_layers end] (um)" [format %.2f [microns $above_length]] [expr {$above_length == 0}] \
   "unrouted trunk nets" $unrouted_trunks [expr {$unrouted_trunks == 0}] \
   "padding violations" $padding_violations [expr {$padding_violations == 0}] \
   "shapes on reserved tracks" $reserved_total [expr {$reserved_total == 0}] \
