@@ -27,6 +27,14 @@ module dsr_reset_x_tb;
   logic out_valid;
   logic [63:0] out_data;
   logic out_ready = 1'b1;
+
+  // +stall_output holds out_ready low, so that no word can leave: the
+  // check must then fail.
+  initial begin
+    if ($test$plusargs("stall_output")) begin
+      out_ready = 1'b0;
+    end
+  end
   logic ring_in_valid = 1'b0;
   logic [47:0] ring_in_data = '0;
   logic ring_out_valid;
@@ -176,6 +184,8 @@ module dsr_reset_x_tb;
              unknown_in_ready, unknown_out_valid, unknown_ring_out_valid);
     if (unknown_in_ready + unknown_out_valid + unknown_ring_out_valid != 0) begin
       $error("reset X check: FAIL, first unknown control output at %.3f ns", first_unknown);
+    end else if (accepted == 0 || delivered == 0) begin
+      $error("reset X check: FAIL, no word went through after reset");
     end else begin
       $display("reset X check: PASS");
     end
