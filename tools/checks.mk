@@ -46,10 +46,11 @@ check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/dsr_scan_tb.sv
 RESET_X_NETLIST ?=
 RESET_X_SOURCES ?= $(if $(RESET_X_NETLIST),$(RESET_X_NETLIST),$(CHECK_RTL))
 RESET_X_LOG ?= $(CHECKS_DIR)/reset_x/$(if $(RESET_X_NETLIST),$(basename $(notdir $(RESET_X_NETLIST))),rtl).log
+RESET_X_ARGS ?=
 
 check-reset-x: $(RESET_X_SOURCES) tb/dsr_reset_x_tb.sv
 	mkdir -p $(dir $(RESET_X_LOG))
-	$(SIM) --top dsr_reset_x_tb $(CELL_MODELS) $(SRAM_MODELS) $(RESET_X_SOURCES) tb/dsr_reset_x_tb.sv \
+	$(SIM) --top dsr_reset_x_tb $(CELL_MODELS) $(SRAM_MODELS) $(RESET_X_SOURCES) tb/dsr_reset_x_tb.sv $(RESET_X_ARGS) \
 	  > $(RESET_X_LOG) 2>&1; status=$$?; \
 	grep -E '^(reset X check|ERROR)' $(RESET_X_LOG); \
 	[ $$status -eq 0 ] && grep -q '^reset X check: PASS' $(RESET_X_LOG)
