@@ -122,6 +122,8 @@ check-route: $(BUILD)/6_final.odb
 # sign-off
 SIGNOFF ?= signoff
 CONFIG := signoff/dsr.toml
+# --record renews runs/signoff.csv from the run
+SIGNOFF_ARGS ?=
 
 .PHONY: all ci early signoff bench-groups check-route
 
@@ -145,7 +147,7 @@ ci: bench-groups
 # step runs, and the target fails if any of them failed
 signoff: all
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-route || status=1; \
 	$(MAKE) -k checks || status=1; \
