@@ -276,9 +276,12 @@ proc report_modes {} {
 }
 
 # routing
-# Global routing keeps room on the crowded lower layers, which also makes
-# detailed routing faster.
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Global routing keeps room on the crowded lower layers for the detailed
+# router. With 0.65 on Metal2 and 0.5 on Metal3 (run 9) the global route
+# left 2,644 gcell edges over that reserve and detoured the late nets; with
+# 0.45 and 0.3 it left 90, setup gained 0.11 ns and the router still
+# converged to no violation (run 10).
+set route_layer_adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 # Extraction reads setup about 0.5 ns worse than the global routes, so the
 # repair there aims that much beyond zero.
 set route_setup_margin 0.5
