@@ -225,8 +225,11 @@ module dsr_tb;
     return flat_random;
   endfunction
 
+  // heavy (0 to 2) puts one channel's products at the top of their range: its mix and the
+  // high byte of its color are 0xc0 or more, so mix * (color >> 8) reaches bit 15 and the
+  // crosstalk nears 65535 with that channel alone; 3 does so for all three channels
   task automatic make_flat_stripe(input int number, input int width, input int height,
-                                  input logic [31:0] threshold_choice);
+                                  input logic [31:0] threshold_choice, input int heavy = -1);
     int index;
     int base;
     int crosstalk;
@@ -250,6 +253,19 @@ module dsr_tb;
     green = (number % 7 == 3) ? r[31:16] : {3'b0, r[28:16]};
     r = flat_draw();
     blue = (number % 7 == 3) ? r[15:0] : {3'b0, r[12:0]};
+    if (heavy >= 0) begin
+      r = flat_draw();
+      for (int c = 0; c < 3; c++) begin
+        if (heavy == c || heavy == 3) begin
+          mix[8*c +: 8] = 8'hc0 | 8'(r[6*c +: 6]);
+          if (c == 0) red[15:8] = 8'hc0 | red[15:8];
+          if (c == 1) green[15:8] = 8'hc0 | green[15:8];
+          if (c == 2) blue[15:8] = 8'hc0 | blue[15:8];
+        end else begin
+          mix[8*c +: 8] = 8'(r[18 + 3*c +: 3]);
+        end
+      end
+    end
     crosstalk = (int'(mix[7:0]) * red + int'(mix[15:8]) * green + int'(mix[23:16]) * blue) >>> 8;
     threshold = threshold_choice[15:0];
     shift = 3'(number % 8);
@@ -322,6 +338,20 @@ module dsr_tb;
       width = widths[s % 12];
       height = (width >= 128) ? 1 + int'(r[0]) : 1 + int'(r[7:0]) % 12;
       make_flat_stripe(s, width, height, (s < 6) ? thresholds[s] : {16'h0, r[31:16] >> r[11:8]});
+      append(stripes_loaded - 1, 1'b1, entry);
+    end
+  endtask
+
+  // one stripe for each channel with its crosstalk products at the top of their range, and one
+  // with all three, whose crosstalk (up to 18 bits) clears every infrared value
+  task automatic append_flat_heavy();
+    int widths [4];
+    int entry;
+    widths = '{9, 16, 5, 7};
+    for (int c = 0; c < 4; c++) begin
+      logic [31:0] r;
+      r = flat_draw();
+      make_flat_stripe(100 + c, widths[c], 2 + int'(r[2:0]), {16'h0, r[31:16] >> r[11:8]}, c);
       append(stripes_loaded - 1, 1'b1, entry);
     end
   endtask
@@ -1138,6 +1168,76 @@ module dsr_tb;
     entry_hook[first + 1] = HOOK_BOTH_RESETS;
     if (program_length - first > 4) entry_hook[program_length - 2] = HOOK_BOTH_RESETS;
     run_entries(first, program_length, 1'b1);
+
+    // a core reset just after a ring reset's release, while the core's status request is up
+    gaps_on = 1'b0;
+    stalls_on = 1'b0;
+    for (int lag = 64; lag <= 80; lag += 16) begin
+      append(entry_stripe[first], 1'b1, entry);
+      run_entries(entry, entry + 1, 1'b1);
+      ring_reset_core_reset(real'(lag));
+    end
+    append(entry_stripe[first], 1'b1, entry);
+    run_entries(entry, entry + 1, 1'b1);
+  endtask
+
+  // The ring reset holds the status acknowledge low, so the core's status request is up when
+  // the ring side leaves reset, on the second ring edge after the release of ring_rst_n. The
+  // core reset lands lag ns after that release, before the third edge, where the ring side's
+  // two-flop synchroniser first samples the request: the request is withdrawn before the ring
+  // side can have seen it. No status returns while the core is in reset, so APPLIED and
+  // core_configured read zero from the ring reset on, and after the core's release they return
+  // its cleared values.
+  task automatic ring_reset_core_reset(input real lag);
+    logic [31:0] status;
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    read_status(status);
+    while (!status[CORE_CONFIGURED]) begin
+      polls++;
+      if (polls > 24) fail("core_configured clear after a stripe");
+      read_status(status);
+    end
+    ring_read(APPLIED, value);
+    if (value == 0) fail("APPLIED zero after a stripe");
+
+    if ($realtime != ring_last_return) @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (4) ring_cycle(1'b1, random_frame());
+    ring_rst_n = 1'b1;
+    fork
+      begin
+        #(lag);
+        @(posedge core_clk);
+        #1.3;
+        core_rst_n = 1'b0;
+        hold_in_ready_low = 1'b1;
+      end
+      repeat (3) ring_cycle(1'b1, random_frame());
+    join
+    wait_serving();
+    repeat (12) begin
+      read_status(status);
+      if (status[SET_VALID] || status[COMMIT_DROPPED] || status[CORE_CONFIGURED])
+        fail($sformatf("status %h after a ring reset and a core reset", status));
+      ring_read(APPLIED, value);
+      if (value != 0) fail($sformatf("APPLIED %0d after a ring reset and a core reset", value));
+    end
+    @(posedge core_clk);
+    #1.3;
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    last_progress = cycle;
+    applied_expected = 0;
+    applied_known = 1'b1;
+    repeat (12) begin
+      read_status(status);
+      if (status[SET_VALID] || status[COMMIT_DROPPED] || status[CORE_CONFIGURED])
+        fail($sformatf("status %h after the core reset's release", status));
+      ring_read(APPLIED, value);
+      if (value != 0) fail($sformatf("APPLIED %0d after the core reset's release", value));
+    end
   endtask
 
   task automatic run_ring();
@@ -1328,6 +1428,7 @@ module dsr_tb;
         applied_check = 1'b1;
         first = program_length;
         append_flat(36);
+        append_flat_heavy();
         run_entries(first, program_length, 1'b1);
       end
       "core_reset": run_core_reset();
