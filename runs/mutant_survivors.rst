@@ -114,11 +114,11 @@ So no output, valid or not, can differ in any cycle from reset on. The
 sign-off's proof of equivalence runs on the whole tile and did not finish
 in its time, which leaves these three as survivors.
 
-The argument was also checked on a probe copy of the tile in
-``/var/cache/dsr/build/mutants_tb/tile_probe``: a poison bit per
-position is set by what a shift takes from the column without a load and
-moved with the shifts, and an ``$error`` fires if a position that holds a
-column (0 to ``W+1+staged``) ever holds poison. In all twelve runs, clean
+The argument was also checked on a probe copy of the tile, built outside
+the repository and not kept: a poison bit per position is set by what a
+shift takes from the column without a load and moved with the shifts, and
+an ``$error`` fires if a position that holds a column (0 to
+``W+1+staged``) ever holds poison. In all twelve runs, clean
 and with the three mutants on together, it never fired, while poison stood
 in the empty positions (4,609 shifts by W/2 and 93,211 poisoned
 position-cycles in ``workload`` alone), and every run passed.
@@ -126,14 +126,14 @@ position-cycles in ``workload`` alone), and every run passed.
 Evidence
 --------
 
-Scratch builds are in ``/var/cache/dsr/build/mutants_tb`` (``build.sh
-NAME FILES``: the bench of ``tb/dsr_tb.sv`` in Verilator with the named
-RTL files replaced by the folder's copies).
+The scratch builds below ran the bench of ``tb/dsr_tb.sv`` in Verilator
+with single RTL files replaced by hand-mutated copies. They were made
+outside the repository and are not kept.
 
 ===========================  ==========================================
 Scratch build                Result
 ===========================  ==========================================
-``clean``                    all twelve runs pass (``clean_runs.txt``)
+``clean``                    all twelve runs pass          
 ``m18`` (hand mutant 18)     ``front_end`` fails, seeds 1 to 4
 ``m100`` (hand mutant 100)   ``both_resets`` fails, seeds 1 to 8
 ``tile`` (+m19, +m20, +m31)  each passes all twelve runs
@@ -144,8 +144,7 @@ The hand mutant 100 keeps the first stage free of reset as the sign-off's
 mutant does (a flop that samples in every cycle, reset or not).
 
 The sign-off's function checks on the new bench
-(``signoff run signoff/dsr.toml --only design,bench,coverage,mutants``,
-logs in ``/var/cache/dsr/build/signoff_mutants_tb``):
+(``signoff run signoff/dsr.toml --only design,bench,coverage,mutants``):
 
 .. code-block:: text
 
