@@ -133,7 +133,7 @@ outside the repository and are not kept.
 ===========================  ==========================================
 Scratch build                Result
 ===========================  ==========================================
-``clean``                    all twelve runs pass          
+``clean``                    all twelve runs pass
 ``m18`` (hand mutant 18)     ``front_end`` fails, seeds 1 to 4
 ``m100`` (hand mutant 100)   ``both_resets`` fails, seeds 1 to 8
 ``tile`` (+m19, +m20, +m31)  each passes all twelve runs
