@@ -9,25 +9,33 @@ is the tracks over the adjusted capacity at the first global route, and
 DRC the violations that the detailed router left. Area is the core
 utilization of cells and macros.
 
-===========  ==========================  ==============  ========  ========  ========  ========  =====  ======
-Run          Record                      Stage reached   WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
-===========  ==========================  ==============  ========  ========  ========  ========  =====  ======
-trial        Updater trial synthesis     synthesis       1.70      0         not run   not run   --     --
-placed       Global route congestion     global route    -1.306    -13.36    -0.165    8,746     --     63 %
-side 30 %    Global route congestion     global route    -2.110    -7.48     -0.082    3,880     --     62 %
-1            Setup after routing         final           -0.423    -33.30    0.052     5,463     0      63 %
-2            Hold margin                 final           -0.569    -4.89     0.026     --        0      65 %
-3            Hold margin                 final           -0.248    -1.08     0.053     --        0      64 %
-4            Setup after routing         final           -0.048    -0.19     0.053     --        0      64 %
-5            Clock trunk layers          final           0.048     0         0.090     --        0      64 %
-6            Setup after routing         final           0.053     0         0.074     3,625     0      65 %
-6, sign-off  Final slack and electrical  sign-off slack  0.300     0         0.062     --        --     65 %
-7            Run 7: the frozen RTL       final           0.071     0         0.073     2,623     0      65 %
-7, sign-off  Whole sign-off of run 7     sign-off        pass      0         pass      --        --     65 %
-8            Run 8: kept port buffers    detailed route  -1.104    -206.15   -0.283    20,000    --     62 %
-===========  ==========================  ==============  ========  ========  ========  ========  =====  ======
+============  ==========================  ==============  ========  ========  ========  ========  =====  ======
+Run           Record                      Stage reached   WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
+============  ==========================  ==============  ========  ========  ========  ========  =====  ======
+trial         Updater trial synthesis     synthesis       1.70      0         not run   not run   --     --
+placed        Global route congestion     global route    -1.306    -13.36    -0.165    8,746     --     63 %
+side 30 %     Global route congestion     global route    -2.110    -7.48     -0.082    3,880     --     62 %
+1             Setup after routing         final           -0.423    -33.30    0.052     5,463     0      63 %
+2             Hold margin                 final           -0.569    -4.89     0.026     --        0      65 %
+3             Hold margin                 final           -0.248    -1.08     0.053     --        0      64 %
+4             Setup after routing         final           -0.048    -0.19     0.053     --        0      64 %
+5             Clock trunk layers          final           0.048     0         0.090     --        0      64 %
+6             Setup after routing         final           0.053     0         0.074     3,625     0      65 %
+6, sign-off   Final slack and electrical  sign-off slack  0.300     0         0.062     --        --     65 %
+7             Run 7: the frozen RTL       final           0.071     0         0.073     2,623     0      65 %
+7, sign-off   Whole sign-off of run 7     sign-off        pass      0         pass      --        --     65 %
+8             Run 8: kept port buffers    detailed route  -1.104    -206.15   -0.283    20,000    --     62 %
+9             Run 9: the ECO stage        final           0.071     0         0.073     2,623     0      65 %
+10            Run 10: routing reserve     final           0.182     0         0.070     89        0      64 %
+10, sign-off  Whole sign-off of run 10    sign-off        0.290     0         0.064     --        --     64 %
+============  ==========================  ==============  ========  ========  ========  ========  =====  ======
 
 The trial's slack is that of cells alone, without wires. The sign-off row
 gives the command's own figures, over both modes and three corners. A dash in the
 overflow column is a run whose figure was not kept. Every final run had
 no antenna violation by the router's check.
+
+``runs/signoff.csv`` holds the figures of the whole sign-off of run 10.
+The sign-off command wrote it (``--record``), and its record check
+compares later runs with it. The mutants that survived that run are
+treated in the record of mutant survivors.
