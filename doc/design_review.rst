@@ -5,9 +5,8 @@ The architecture was reviewed against the requirements before design work
 started, by working concrete cases through it. Each finding below led to
 the change stated in the plan and the specification, and each has a test or
 run that covers it. Bench runs are named by their ``+test`` argument, and
-cases are the files of the same name in ``tests/cases``. Flow figures
-are those of run 7 (``runs/index.rst``). Rows marked "not run yet" wait
-for the whole sign-off run.
+cases are the files of the same name in ``tests/cases``. Flow and
+sign-off figures are those of run 10 (``runs/index.rst``).
 
 Findings
 --------
@@ -41,8 +40,8 @@ Findings
        takes N cycles (3.5 per pixel at N = 7). Both figures are measured
        over whole rows, and the dirty limit is 3.92.
      - ``+test=workload`` and its two figures against the limits (2.0000
-       and 3.5074), and the updater loop in the routed timing of run 7
-       (+0.071 ns at slow).
+       and 3.5074), and the updater loop in the routed timing of run 10
+       (+0.182 ns at slow) and in sign-off timing (passed).
    * - DR-3
      - high
      - With W/2 staging columns, the leading updater column's mask still
@@ -73,7 +72,7 @@ Findings
        the last column of a row has a write slot of its own.
      - Cases edges and two_column in ``+test=cases``, and the testbench on
        the netlist with the kit's SRAM model in sign-off (passed on the
-       synthesized netlist, not run yet on the final one).
+       synthesized and the final netlist of run 10).
    * - DR-6
      - high
      - The updater loop has no adder cell. A plain updater needs about
@@ -85,7 +84,7 @@ Findings
        bit-exactly in the specification. W stays at 4.
      - Synthesis of one updater at the slow corner (5.66 ns of cells,
        about 1,500 cells an updater), and placed timing at the slow corner
-       of run 7 (-0.10 ns before the clock tree, within the 0.39 ns
+       of run 10 (-0.10 ns before the clock tree, within the 0.39 ns
        allowed).
    * - DR-7
      - high
@@ -95,8 +94,9 @@ Findings
      - The tile takes the whole center column up to the north pins (about
        2.2 mm², near 57 %). The ring node moves above the west stack and
        the output above the east stack.
-     - Floorplan check with the tile region's density (61.1 % in run 7),
-       and the global route congestion record.
+     - Floorplan check with the tile region's density (61.1 % in runs 7
+       and 10, whose placements are the same), and the global route
+       congestion record.
    * - DR-8
      - high
      - Every reserved Metal5 group covers one or two cell rails. A via
@@ -104,8 +104,8 @@ Findings
        it out floats a quarter of the rails.
      - Metal4 straps under each TopMetal1 strap collect every rail through
        Via1 to Via3 and reach TopMetal1 only between the groups.
-     - Rule report with zero shapes on reserved tracks (run 7), and the
-       sign-off grid check (not run yet).
+     - Rule report with zero shapes on reserved tracks (run 10), and the
+       sign-off grid check (passed on run 10).
    * - DR-9
      - medium
      - Macro input hold is largest at the slow corner (about 1.0 ns on
@@ -116,8 +116,8 @@ Findings
        room for delay cells in the channels, and the SRAM clock branch
        keeps its early arrival.
      - Hold slack at the slow and fast corners in the final timing of
-       run 7 (+0.228 and +0.073 ns) and in sign-off timing (not run yet
-       on run 7).
+       run 10 (+0.234 and +0.070 ns) and in sign-off timing (passed on
+       run 10).
    * - DR-10
      - high
      - After a core reset alone, a stripe started on the core's reset
