@@ -58,6 +58,17 @@ and later runs are compared with. Sign-off's own extraction reads setup
 on the bench's workload. The block carries no metal fill, so the kit's
 density rules were not run; fill is left to the chip.
 
+The clocks check gives the skew and insertion delay at the port
+registers (178 on ``core_clk``, 128 on ``ring_clk``), which the project
+leaves to it rather than measuring again:
+
+.. code-block:: text
+
+   port_skew/func/slow_1p08V_125C/core_clk: 0.15001 ns (at most 0.5), u_front_end.y_count[13]$_DFFE_PN0P_/CLK at 1.795, mean 1.945
+   port_skew/func/slow_1p08V_125C/ring_clk: 0.01287 ns (at most 1.2), u_regs.height[10]$_SDFF_PP0_/CLK at 0.9227, mean 0.9356
+   port_skew/func/fast_1p32V_m40C/core_clk: 0.046453 ns (at most 0.5), u_front_end.valid0$_DFF_PN0_/CLK at 0.8073, mean 0.8538
+   slew/func/typ_1p20V_25C: 70.842 ps (at most 150), u_tile.g_position[1].g_row[1].color_q[8]$_DFF_P_/CLK; 0 of 9794 pins over
+
 The static IR drop read 1.02 mV on VDD and 1.12 mV on VSS (0.09 %), with
 each rail fed over its 28 TopMetal1 pin shapes, as the chip's TopMetal2
 reaches them. The drop in the chip's own grid adds to it.
