@@ -359,6 +359,11 @@ Every input is driven by an sg13g2_buf_4, and every output carries 10 fF
 (one buf_4 input of 3.5 fF and about 40 um of wire). Port delays count from
 the mean clock arrival at the block's registers.
 
+The constraints set no slew limit of their own, on clock paths or
+elsewhere, so the cells' Liberty limits apply. The clock tree is built
+for sharp edges at the slow corner all the same (71 ps at the clock pins
+in run 10's sign-off, typical corner).
+
 ================================  =================  ============  ===========
 Ports                             Clock              Outside (ns)  Modes
 ================================  =================  ============  ===========
