@@ -360,9 +360,9 @@ Every input is driven by an sg13g2_buf_4, and every output carries 10 fF
 the mean clock arrival at the block's registers.
 
 The constraints set no slew limit of their own, on clock paths or
-elsewhere, so the cells' Liberty limits apply. The clock tree is built
-for sharp edges at the slow corner all the same (71 ps at the clock pins
-in run 10's sign-off, typical corner).
+elsewhere, so the cells' Liberty limits apply. The sign-off's clock
+check read at most 71 ps of slew at the clock pins of run 10, at the
+typical corner.
 
 ================================  =================  ============  ===========
 Ports                             Clock              Outside (ns)  Modes
