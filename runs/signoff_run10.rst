@@ -75,8 +75,9 @@ reaches them. The drop in the chip's own grid adds to it.
 
 The mutant survivors of this run (18, 19, 20, 31 and 100) are treated in
 the record of mutant survivors. The bench was extended after this run
-started, and the function checks, the gate-level simulation and the goals
-were run again on the new bench with ``--only``:
+started. The function checks, the gate-level simulation and the goals
+were run again on the new bench with ``--only``, and then the whole
+release run below:
 
 .. code-block:: text
 
@@ -87,6 +88,27 @@ were run again on the new bench with ``--only``:
    PASS  bench        16 of 16 items passed, 55 s
    PASS  gatesim      24 of 24 items passed, 217 s
    PASS  goals        2 of 2 items passed, 0 s
+
+A release run on the same build and the new bench followed
+(``signoff run signoff/dsr.toml --release``, 02:44 to 03:36). It applies
+the release bars, under which nothing may be open, and for a block of
+over 10,000 cells it leaves out the kit's extra DRC rules, which the run
+above had passed. Its record check compared every figure with
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 2253 s
+   PASS  drc          3 of 3 items passed, 2363 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  mutants      2 of 2 items passed, 2553 s
+   PASS  ir           2 of 2 items passed, 2697 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dsr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its mutant survivors were 19, 20 and 31 alone, the equivalent ones.
 
 The project's own checks on run 10, from the same ``make signoff``, which
 exits with an error because the rule report fails:
