@@ -61,3 +61,9 @@ max = 2.0
 [[goal]]
 figure = "bench_dirty_cycles_per_pixel"
 max = 3.92
+
+# outline at RTL freeze: 2,749.92 x 1,833.30 um, 56 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5041400
+max = 5041460
