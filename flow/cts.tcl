@@ -126,7 +126,126 @@ repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_hold
 
+# trunk cells clear of the metal4 straps
+# A trunk pin under a Metal4 strap cannot take its via stack straight up,
+# so the router steps aside on Metal3. Such cells move sideways until each
+# pin keeps the clearance from every strap, and stay there while the rest
+# is legalized.
+set strap_layer [[ord::get_db_tech] findLayer Metal4]
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $strap_layer && [$box getDY] > [$box getDX]} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set clearance [expr {round($trunk_strap_clearance * $dbu)}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc under_strap {inst x} {
+  lassign [$inst getLocation] x_now
+  set dx [expr {$x - $x_now}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    foreach strap $::straps {
+      lassign $strap x0 y0 x1 y1
+      if {[$box yMax] >= $y0 && [$box yMin] <= $y1
+          && [$box xMax] + $dx > $x0 - $::clearance && [$box xMin] + $dx < $x1 + $::clearance} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_spans([$box yMin]) [list [$box xMin] [$box xMax]]
+}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend fixed_spans([$box yMin]) [list [$box xMin] [$box xMax]]
+  }
+}
+proc overlaps_moved {inst x} {
+  lassign [$inst getLocation] - y
+  set x1 [expr {$x + [[$inst getMaster] getWidth]}]
+  set inside 0
+  foreach span [expr {[info exists ::row_spans($y)] ? $::row_spans($y) : {}}] {
+    lassign $span x0 x_end
+    if {$x >= $x0 && $x1 <= $x_end} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 1
+  }
+  foreach span [expr {[info exists ::fixed_spans($y)] ? $::fixed_spans($y) : {}}] {
+    lassign $span x0 x_end
+    if {$x < $x_end && $x0 < $x1} {
+      return 1
+    }
+  }
+  foreach other $::moved {
+    lassign [$other getLocation] ox oy
+    if {$oy == $y && $x < $ox + [[$other getMaster] getWidth] && $ox < $x1} {
+      return 1
+    }
+  }
+  return 0
+}
+set moved {}
+set stuck 0
+foreach net [clock_trunk_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[info exists seen($inst)] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    set seen($inst) 1
+    lassign [$inst getLocation] x y
+    if {![under_strap $inst $x]} {
+      continue
+    }
+    set found 0
+    for {set step 1} {$step <= $trunk_strap_search_sites && !$found} {incr step} {
+      foreach sign {1 -1} {
+        set candidate [expr {$x + $sign * $step * $site_width}]
+        if {![under_strap $inst $candidate] && ![overlaps_moved $inst $candidate]} {
+          $inst setLocation $candidate $y
+          $inst setPlacementStatus FIRM
+          lappend moved $inst
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      incr stuck
+    }
+  }
+}
+puts "trunk cells moved clear of metal4 straps: [llength $moved]"
+
 detailed_placement
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+set still 0
+foreach inst $moved {
+  if {[under_strap $inst [lindex [$inst getLocation] 0]]} {
+    incr still
+  }
+}
+puts "trunk cells still under a strap: $still, left in place: $stuck"
 check_placement
 global_connect
 

@@ -74,6 +74,7 @@ extract_and_report $build_dir/6_eco_before
 
 remove_fillers
 global_route -start_incremental
+protect_trunk_loads [trunks_above_layers]
 
 # port buffers
 set port_buffers {}
@@ -95,10 +96,12 @@ global_route -end_incremental
 filler_placement $fill_cells
 check_placement
 global_connect
+source flow/trunk_stacks.tcl
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc [file normalize $build_dir/reports/6_eco_drc.rpt] \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+mend_high_trunks [file normalize $build_dir/reports/6_eco_drc.rpt]
 puts "routing violations: [detailed_route_num_drvs]"
 puts "antenna violations: [check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt]"
 

@@ -35,7 +35,7 @@ foreach side {west east} {
     lassign $macro bottom top
     if {$bottom - $y0 > $side_gap} {
       set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $bottom]
-      $blockage setMaxDensity $side_density_percent
+      $blockage setMaxDensity [expr {$side eq "east" && $bottom == [$core yMax] ? $east_band_density_percent : $side_density_percent}]
       $blockage setSoft
       lappend side_blockages $blockage
     }
@@ -43,8 +43,37 @@ foreach side {west east} {
   }
 }
 
+# The placer judges congestion against the same reserve as the global
+# router.
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
 # first placement
 global_placement -density $place_density -random_seed 1
+
+# output stage out of the channels
+# The first placement spreads part of the output stage into the channels
+# between the east macros, and its clock trunks then cross the macros. Its
+# cells go up into the band above the east stack, their heights scaled
+# from the stack's to the band's, before the chains are stitched.
+lassign [lindex [lsort -integer -index 1 -decreasing $stack(east)] 0] - stack_top east_x0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set band_top [[$blockage getBBox] yMin]
+  }
+}
+set band_bottom [expr {$stack_top + $side_gap}]
+set band_scale [expr {double($band_top - $band_bottom - $side_gap) / ($stack_top - [$core yMin])}]
+set lifted 0
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if {[string match "${output_instance}.*" [$inst getName]] && $x >= $east_x0 && $y < $stack_top} {
+    $inst setLocation $x [expr {$band_bottom + round(($y - [$core yMin]) * $band_scale)}]
+    incr lifted
+  }
+}
+puts "output stage cells lifted out of the east channels: $lifted"
 
 # scan chains
 source flow/scan_stitch.tcl

@@ -30,7 +30,7 @@ proc congested_gcells {report} {
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -verbose -congestion_report_file $build_dir/reports/6_congestion.rpt
+global_route {*}$global_route_options -verbose -congestion_report_file $build_dir/reports/6_congestion.rpt
 puts "congested gcells after global route: [congested_gcells $build_dir/reports/6_congestion.rpt]"
 estimate_parasitics -global_routing
 report_modes
@@ -59,6 +59,7 @@ check_antennas
 filler_placement $fill_cells
 check_placement
 global_connect
+source flow/trunk_stacks.tcl
 
 # detailed route
 lassign [split $signal_layers -] bottom_layer top_layer
@@ -79,6 +80,7 @@ foreach corner $corners {
 report_modes
 remove_fillers
 global_route -start_incremental
+protect_trunk_loads [trunks_above_layers]
 repair_timing -setup -setup_margin $extracted_setup_margin
 repair_hold
 detailed_placement
@@ -86,8 +88,10 @@ global_route -end_incremental
 filler_placement $fill_cells
 check_placement
 global_connect
+source flow/trunk_stacks.tcl
 detailed_route -output_drc [file normalize $build_dir/reports/6_route_drc.rpt] \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+mend_high_trunks [file normalize $build_dir/reports/6_route_drc.rpt]
 puts "routing violations: [detailed_route_num_drvs]"
 puts "antenna violations: [check_antennas -report_file $build_dir/reports/6_antenna.rpt]"
 

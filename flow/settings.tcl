@@ -149,6 +149,9 @@ set place_density 0.60
 set tile_module dsr_tile
 set tile_density_max 0.65
 set side_density_percent 30
+# The band above the east stack also takes the output stage (place.tcl).
+set east_band_density_percent 40
+set output_instance u_output
 set padding_sites 1
 set padding_min_inputs 4
 
@@ -187,6 +190,8 @@ set clock_gate_pattern {^sg13g2_slgcp_[0-9]+$}
 set clock_cluster_size 8
 set clock_trunk_layers Metal4-Metal5
 set clock_trunk_rule clock_trunk
+set trunk_strap_clearance 1.0
+set trunk_strap_search_sites 40
 set cts_setup_margin 0.3
 
 # Nets of the clock ports' trees that drive only clock buffers and the
@@ -280,8 +285,13 @@ proc report_modes {} {
 # router. With 0.65 on Metal2 and 0.5 on Metal3 (run 9) the global route
 # left 2,644 gcell edges over that reserve and detoured the late nets; with
 # 0.45 and 0.3 it left 90, setup gained 0.11 ns and the router still
-# converged to no violation (run 10).
-set route_layer_adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# converged to no violation (run 10). TopMetal1 keeps no reserve, because
+# no pin is reached on it and its wide pitch leaves one or two tracks a
+# gcell between the supply straps: a reserve there counted 54 of run 10's
+# 92 tracks over, on nets that cross the macros.
+# options of the global router's own, set by the route hook
+set global_route_options {}
+set route_layer_adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
 # Extraction reads setup about 0.5 ns worse than the global routes, so the
 # repair there aims that much beyond zero.
 set route_setup_margin 0.5
@@ -293,6 +303,97 @@ set port_buffer sg13g2_buf_2
 set test_control_ports {scan_en test_mode}
 set port_buffer_pattern {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_[0-9]+)$}
 set antenna_ratio_margin 10
+
+# Trunk nets with wire above their top layer. The detailed router cures an
+# antenna violation on a long Metal4 trunk run with a bridge, which for a
+# vertical run can only go up to TopMetal1.
+proc trunks_above_layers {} {
+  set top_layer [lindex [split $::clock_trunk_layers -] end]
+  set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+  set nets {}
+  foreach net [clock_trunk_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
+          lappend nets $net
+          break
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# An antenna diode beside every load of each net that has none yet, and
+# the net's wire taken off, so that the next detailed route joins it again
+# within its layers. Call inside an incremental global route, ahead of
+# detailed placement.
+proc protect_trunk_loads {nets} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster $::antenna_cell]
+  set diode_pin [lindex [lmap mterm [$diode getMTerms] {
+    expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : [$mterm getName]}
+  }] 0]
+  set count 0
+  foreach net $nets {
+    set loads {}
+    set protected 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        set protected 1
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {!$protected} {
+      foreach inst $loads {
+        set index 0
+        while {[$block findInst [set name "trunk_diode_[incr index]_[$net getName]"]] ne "NULL"} {
+        }
+        set cell [odb::dbInst_create $block $diode $name]
+        lassign [$inst getLocation] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm $diode_pin] connect $net
+        incr count
+      }
+    }
+    puts "trunk above its layers: [$net getName], [llength $loads] loads, [expr {$protected ? "diodes there already" : "diodes added"}]"
+    odb::dbWire_destroy [$net getWire]
+  }
+  return $count
+}
+
+# Rounds of the above after a detailed route, until no trunk net has wire
+# above its layers. The router moves routed trunks to make way for the
+# nets that it routes again, so one round can leave a new one.
+proc mend_high_trunks {drc_report} {
+  lassign [split $::signal_layers -] bottom_layer top_layer
+  for {set round 1} {$round <= $::trunk_mend_rounds} {incr round} {
+    set nets [trunks_above_layers]
+    if {[llength $nets] == 0} {
+      break
+    }
+    remove_fillers
+    global_route -start_incremental
+    protect_trunk_loads $nets
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $::fill_cells
+    check_placement
+    global_connect
+    uplevel #0 source flow/trunk_stacks.tcl
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  }
+  puts "trunk nets above their layers: [llength [trunks_above_layers]]"
+}
+set trunk_mend_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # final
