@@ -37,7 +37,7 @@ FORCE:
 run_stage = mkdir -p $(LOGS) && $(PNR) $(1) > $(LOGS)/$(2).log 2>&1 \
   || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 
-.PHONY: floorplan grid place cts route eco final gds views check-floorplan picture outline
+.PHONY: floorplan grid place cts route eco final gds views check-floorplan picture density-picture outline
 
 floorplan: $(BUILD)/2_floorplan.odb
 grid: $(BUILD)/3_grid.odb
@@ -105,7 +105,14 @@ $(BUILD)/6_final.gds: $(call stamp,$(BUILD)/6_final.def flow/gds.py)
 check-floorplan: $(BUILD)/4_placed.def $(BUILD)/scan_chains.txt $(BUILD)/1_synth.v
 	DEF=$(BUILD)/4_placed.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
-picture: $(BUILD)/4_placed.png
+picture: $(BUILD)/6_final.png
+density-picture: $(BUILD)/4_placed.png
+
+$(BUILD)/6_final.png: $(call stamp,$(BUILD)/6_final.def scripts/routed_picture.py)
+	mkdir -p $(LOGS)
+	$(KLAYOUT) -zz -r scripts/routed_picture.py -rd def_file=$(BUILD)/6_final.def -rd lef_files="$(GDS_LEFS)" \
+	  -rd out_file=$@ > $(LOGS)/6_picture.log 2>&1 || { grep -v '^Warning' $(LOGS)/6_picture.log | tail -n 20; rm -f $@; exit 1; }
+	grep '^picture:' $(LOGS)/6_picture.log
 
 $(BUILD)/4_placed.png: $(call stamp,$(BUILD)/4_placed.def scripts/layout_picture.tcl)
 	DEF=$(BUILD)/4_placed.def QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui scripts/layout_picture.tcl
