@@ -163,3 +163,32 @@ signoff: all
 	exit $$status
 
 include tools/checks.mk
+
+# The project's own layout checks are run on copies of the final layout
+# with one defect each, and on the layout itself. The target fails when a
+# copy is not seen failing its rule, or when the layout fails a rule that
+# SEEN_OPEN does not name (trunk-below, trunk-above, unrouted, padding,
+# reserved).
+SEEN_DIR ?= $(CHECKS_DIR)/seen_failing
+SEEN_OPEN ?=
+SEEN_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+.PHONY: seen-failing
+seen-failing: $(FINAL_DEF) $(FINAL_GDS) scripts/bad_layouts.py scripts/seen_failing.py scripts/rule_report.tcl scripts/tm2_check.py
+	rm -rf $(SEEN_DIR)
+	mkdir -p $(SEEN_DIR)
+	$(PYTHON_EXE) scripts/bad_layouts.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --lef $(SEEN_LEF) --out $(SEEN_DIR)
+	$(MAKE) --no-print-directory rule-report RULE_DEF=$(FINAL_DEF) RULE_REPORT=$(SEEN_DIR)/unchanged.rule.txt \
+	  > $(SEEN_DIR)/unchanged.rule.make.log 2>&1; echo $$? > $(SEEN_DIR)/unchanged.rule.status
+	$(MAKE) --no-print-directory check-tm2 TM2_GDS=$(FINAL_GDS) TM2_REPORT=$(SEEN_DIR)/unchanged.tm2.txt \
+	  > $(SEEN_DIR)/unchanged.tm2.make.log 2>&1; echo $$? > $(SEEN_DIR)/unchanged.tm2.status
+	for copy in $$(cut -f1 $(SEEN_DIR)/defects.txt); do \
+	  name=$${copy%.*}; \
+	  case $$copy in \
+	    *.def) $(MAKE) --no-print-directory rule-report RULE_DEF=$(SEEN_DIR)/$$copy RULE_REPORT=$(SEEN_DIR)/$$name.rule.txt \
+	             > $(SEEN_DIR)/$$name.rule.make.log 2>&1; echo $$? > $(SEEN_DIR)/$$name.rule.status;; \
+	    *.gds) $(MAKE) --no-print-directory check-tm2 TM2_GDS=$(SEEN_DIR)/$$copy TM2_REPORT=$(SEEN_DIR)/$$name.tm2.txt \
+	             > $(SEEN_DIR)/$$name.tm2.make.log 2>&1; echo $$? > $(SEEN_DIR)/$$name.tm2.status;; \
+	  esac; \
+	done
+	$(PYTHON_EXE) scripts/seen_failing.py $(SEEN_DIR) $(if $(SEEN_OPEN),--open $(SEEN_OPEN))
