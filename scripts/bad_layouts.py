@@ -173,8 +173,8 @@ def main():
     line, net, x, y = found["clock_net"]
     step = wire if x < (die[0] + die[2]) // 2 else -wire
     rise = wire if y < (die[1] + die[3]) // 2 else -wire
-    # The TopMetal1 wire keeps 5 um clear of the supply straps, so that it
-    # shorts to none of them.
+    # The TopMetal1 wire's centre line keeps 5 um from the supply straps'
+    # edges, so that it shorts to none of them.
     clear = 5 * dbu
     x_top = x
     while any(abs(x_top - strap) < width // 2 + clear for strap, width in found["straps"]):
