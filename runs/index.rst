@@ -39,3 +39,7 @@ no antenna violation by the router's check.
 The sign-off command wrote it (``--record``), and its record check
 compares later runs with it. The mutants that survived that run are
 treated in the record of mutant survivors.
+
+The project's own layout checks, the rule report and the TopMetal2
+check, were seen failing on copies of run 10's final layout with one
+defect each, as the record of the own layout checks seen failing gives.
