@@ -3,9 +3,10 @@ import sys
 import pya
 
 # variables from the command line: def_file, lef_files (separated by
-# spaces), out_file and optionally width (pixels) and zoom (x0,y0,x1,y1 in um)
+# spaces), out_file and optionally width (pixels) and zoom (x0,y0,x1,y1 in
+# um, by default 300 x 100 um at the keep-out's south-west corner)
 width = int(globals().get("width", "600"))
-zoom = globals().get("zoom", "2350,1508,2650,1608")
+zoom = globals().get("zoom")
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
@@ -99,7 +100,15 @@ whole = image(die, width)
 
 # a window at the keep-out's corner, with every routing layer
 view.clear_layers()
-window = pya.DBox(*[float(value) for value in zoom.split(",")])
+if zoom:
+    window = pya.DBox(*[float(value) for value in zoom.split(",")])
+else:
+    area = top.dbbox_per_layer(layout.layer(keepout))
+    if area.empty():
+        print("picture: no placement blockage in %s, so give the window" % def_file)
+        sys.exit(1)
+    corner = area.p1
+    window = pya.DBox(corner.x - 150, corner.y - 75, corner.x + 150, corner.y + 25)
 draw(cell_info, 0xd4d4d4)
 draw(macro_info, 0x5b7fb0, 0x2c4a75)
 draw(layer("Metal2"), 0xa8a8a8)
@@ -129,4 +138,4 @@ painter.end()
 if not picture.save(out_file, "PNG"):
     print("picture: cannot write %s" % out_file)
     sys.exit(1)
-print("picture: %s, %d x %d pixels, window %s um" % (out_file, picture.width(), picture.height(), zoom))
+print("picture: %s, %d x %d pixels, window %s um" % (out_file, picture.width(), picture.height(), window))
