@@ -37,7 +37,7 @@ FORCE:
 run_stage = mkdir -p $(LOGS) && $(PNR) $(1) > $(LOGS)/$(2).log 2>&1 \
   || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 
-.PHONY: floorplan grid place cts route eco final gds views check-floorplan picture outline
+.PHONY: floorplan grid place cts route eco final gds views check-floorplan picture density-picture outline
 
 floorplan: $(BUILD)/2_floorplan.odb
 grid: $(BUILD)/3_grid.odb
@@ -105,7 +105,14 @@ $(BUILD)/6_final.gds: $(call stamp,$(BUILD)/6_final.def flow/gds.py)
 check-floorplan: $(BUILD)/4_placed.def $(BUILD)/scan_chains.txt $(BUILD)/1_synth.v
 	DEF=$(BUILD)/4_placed.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
-picture: $(BUILD)/4_placed.png
+picture: $(BUILD)/6_final.png
+density-picture: $(BUILD)/4_placed.png
+
+$(BUILD)/6_final.png: $(call stamp,$(BUILD)/6_final.def scripts/routed_picture.py)
+	mkdir -p $(LOGS)
+	$(KLAYOUT) -zz -r scripts/routed_picture.py -rd def_file=$(BUILD)/6_final.def -rd lef_files="$(GDS_LEFS)" \
+	  -rd out_file=$@ > $(LOGS)/6_picture.log 2>&1 || { grep -v '^Warning' $(LOGS)/6_picture.log | tail -n 20; rm -f $@; exit 1; }
+	grep '^picture:' $(LOGS)/6_picture.log
 
 $(BUILD)/4_placed.png: $(call stamp,$(BUILD)/4_placed.def scripts/layout_picture.tcl)
 	DEF=$(BUILD)/4_placed.def QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui scripts/layout_picture.tcl
@@ -156,3 +163,32 @@ signoff: all
 	exit $$status
 
 include tools/checks.mk
+
+# The project's own layout checks are run on copies of the final layout
+# with one defect each, and on the layout itself. The target fails when a
+# copy is not seen failing its rule, or when the layout fails a rule that
+# SEEN_OPEN does not name (trunk-below, trunk-above, unrouted, padding,
+# reserved).
+SEEN_DIR ?= $(CHECKS_DIR)/seen_failing
+SEEN_OPEN ?=
+SEEN_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+.PHONY: seen-failing
+seen-failing: $(FINAL_DEF) $(FINAL_GDS) scripts/bad_layouts.py scripts/seen_failing.py scripts/rule_report.tcl scripts/tm2_check.py
+	rm -rf $(SEEN_DIR)
+	mkdir -p $(SEEN_DIR)
+	$(PYTHON_EXE) scripts/bad_layouts.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --lef $(SEEN_LEF) --out $(SEEN_DIR)
+	$(MAKE) --no-print-directory rule-report RULE_DEF=$(FINAL_DEF) RULE_REPORT=$(SEEN_DIR)/unchanged.rule.txt \
+	  > $(SEEN_DIR)/unchanged.rule.make.log 2>&1; echo $$? > $(SEEN_DIR)/unchanged.rule.status
+	$(MAKE) --no-print-directory check-tm2 TM2_GDS=$(FINAL_GDS) TM2_REPORT=$(SEEN_DIR)/unchanged.tm2.txt \
+	  > $(SEEN_DIR)/unchanged.tm2.make.log 2>&1; echo $$? > $(SEEN_DIR)/unchanged.tm2.status
+	for copy in $$(cut -f1 $(SEEN_DIR)/defects.txt); do \
+	  name=$${copy%.*}; \
+	  case $$copy in \
+	    *.def) $(MAKE) --no-print-directory rule-report RULE_DEF=$(SEEN_DIR)/$$copy RULE_REPORT=$(SEEN_DIR)/$$name.rule.txt \
+	             > $(SEEN_DIR)/$$name.rule.make.log 2>&1; echo $$? > $(SEEN_DIR)/$$name.rule.status;; \
+	    *.gds) $(MAKE) --no-print-directory check-tm2 TM2_GDS=$(SEEN_DIR)/$$copy TM2_REPORT=$(SEEN_DIR)/$$name.tm2.txt \
+	             > $(SEEN_DIR)/$$name.tm2.make.log 2>&1; echo $$? > $(SEEN_DIR)/$$name.tm2.status;; \
+	  esac; \
+	done
+	$(PYTHON_EXE) scripts/seen_failing.py $(SEEN_DIR) $(if $(SEEN_OPEN),--open $(SEEN_OPEN))
