@@ -15,7 +15,8 @@ SHIFT_SDC := constraints/dsr_shift.sdc
 # The router's own command that holds the clock trunks to their layers
 # comes from a hook that the tool include names.
 export ROUTE_HOOK ?=
-VIEW_CORNERS := slow fast
+TIMING_CORNERS := slow fast
+VIEW_CORNERS := slow typ fast
 
 SETTINGS := flow/settings.tcl
 RTL := $(wildcard rtl/*.sv)
@@ -77,11 +78,16 @@ $(BUILD)/6_eco.odb: $(call stamp,$(BUILD)/6_routed.odb $(SETTINGS) flow/eco.tcl 
 	$(call run_stage,flow/eco.tcl,6_eco)
 	grep -E '^(eco: |timing |routing violations|antenna violations)' $(LOGS)/6_eco.log
 
-FINAL := $(addprefix $(BUILD)/6_final,.odb .def .v .sdc .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
+FINAL := $(addprefix $(BUILD)/6_final,.odb .def .v .sdc .lef $(foreach corner,$(TIMING_CORNERS),_$(corner).spef))
 
 $(FINAL) &: $(call stamp,$(BUILD)/6_eco.odb $(SETTINGS) flow/final.tcl $(SDC) $(SHIFT_SDC))
 	$(call run_stage,flow/final.tcl,6_final)
 	grep -E '^(timing |Design area)' $(LOGS)/6_final.log
+
+# The typical corner is timed only for the views, on a second extraction
+# of the final database.
+$(BUILD)/6_final_typ.spef: $(call stamp,$(BUILD)/6_final.odb $(SETTINGS) flow/spef.tcl)
+	export VIEW_CORNER=typ; $(call run_stage,flow/spef.tcl,6_spef_typ)
 
 # The timing views are written one corner a session.
 $(BUILD)/6_final_%.lib: $(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final_%.spef $(SETTINGS) flow/views.tcl $(SDC))

@@ -304,24 +304,39 @@ set capacitance_scale(slow) 1.12
 set capacitance_scale(fast) 0.88
 set abstract_bloat 10
 
+# A corner's parasitics from the nominal SPEF, with the capacitance unit scaled
+proc write_corner_spef {nominal corner_spef corner} {
+  set input [open $nominal]
+  set output [open $corner_spef w]
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      puts $output "*C_UNIT [expr {$value * $::capacitance_scale($corner)}] $unit"
+      break
+    }
+    puts $output $line
+  }
+  fcopy $input $output
+  close $input
+  close $output
+}
+
 # Parasitics of the last extraction for every corner, written as
 # STEM_CORNER.spef and read by the timer.
 proc read_corner_parasitics {stem} {
   write_spef $stem.spef
   foreach corner $::corners {
-    set nominal [open $stem.spef]
-    set scaled [open ${stem}_$corner.spef w]
-    while {[gets $nominal line] >= 0} {
-      if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
-        puts $scaled "*C_UNIT [expr {$value * $::capacitance_scale($corner)}] $unit"
-        break
-      }
-      puts $scaled $line
-    }
-    fcopy $nominal $scaled
-    close $nominal
-    close $scaled
+    write_corner_spef $stem.spef ${stem}_$corner.spef $corner
     read_spef -corner $corner ${stem}_$corner.spef
   }
   file delete $stem.spef
 }
+
+# views
+# The hand-off views add the typical corner, which no stage times. Its
+# libraries are read only in the view sessions, and its parasitics are the
+# nominal extraction.
+set view_corners {slow typ fast}
+set corner_libs(typ) [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit_dir/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]
+set capacitance_scale(typ) 1.0

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set_thread_count $late_thread_count
+set_thread_count $thread_count
 set corner $::env(VIEW_CORNER)
 
 # One corner a session, since with several loaded the model takes clock
