@@ -107,6 +107,76 @@ $(BUILD)/6_final.gds: $(call stamp,$(BUILD)/6_final.def flow/gds.py)
 	  || { tail -n 30 $(LOGS)/6_gds.log; rm -f $@; exit 1; }
 	grep '^gds:' $(LOGS)/6_gds.log
 
+# hand-off views
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_SMALL := $(HANDOFF)/dsr.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dsr_$(corner).lib) \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/dsr_$(mode).sdc) $(HANDOFF)/rule_report.txt
+HANDOFF_LARGE := $(HANDOFF)/dsr.gds $(HANDOFF)/dsr.v $(HANDOFF)/dsr_pg.v \
+                 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dsr_$(corner).spef)
+PYTHON_EXE ?= python3
+
+.PHONY: handoff handoff-copy handoff-sums
+
+handoff: $(HANDOFF_SMALL) $(HANDOFF_LARGE)
+
+$(HANDOFF)/dsr.gds: $(BUILD)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/dsr.v: $(BUILD)/6_final.v
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/dsr_%.spef: $(BUILD)/6_final_%.spef
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+# The writer's name and version line is left out of the committed views.
+$(HANDOFF)/dsr_%.lib: $(BUILD)/6_final_%.lib
+	mkdir -p $(HANDOFF)
+	sed '1{/^\/\* generated-by: .*\*\/$$/d}' $< > $@
+
+$(HANDOFF)/dsr_pg.v: $(call stamp,$(BUILD)/6_final.odb $(SETTINGS) flow/netlist.tcl)
+	mkdir -p $(HANDOFF)
+	export NETLIST=$@; $(call run_stage,flow/netlist.tcl,handoff_netlist)
+
+# The abstract leaves the routing blockages open that the block keeps free
+# for the chip, apart from the keep-out.
+$(HANDOFF)/dsr.lef: $(BUILD)/6_final.lef $(BUILD)/6_final.def flow/abstract.py
+	mkdir -p $(HANDOFF)
+	$(PYTHON_EXE) flow/abstract.py $(BUILD)/6_final.lef $(BUILD)/6_final.def $@
+
+# The port budgets are written with the reference pin resolved on this
+# layout, at every view corner.
+$(HANDOFF)/dsr_%.sdc: $(call stamp,$(BUILD)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(BUILD)/6_final_$(corner).spef) \
+    $(SETTINGS) flow/handoff_sdc.tcl $(SDC) $(SHIFT_SDC))
+	mkdir -p $(HANDOFF)
+	export HANDOFF_MODE=$* HANDOFF_SDC=$@; $(call run_stage,flow/handoff_sdc.tcl,handoff_sdc_$*)
+	grep '^mean arrival' $(LOGS)/handoff_sdc_$*.log
+
+# The rule report goes out whatever its verdict, since its open rows stand
+# in signoff/pending. A report without a verdict line fails. The inner make
+# is told to take the DEF as it is, because it would otherwise redo the
+# whole flow when the final files were copied in without their stamps.
+$(HANDOFF)/rule_report.txt: $(BUILD)/6_final.def scripts/rule_report.tcl
+	mkdir -p $(HANDOFF) $(LOGS)
+	rm -f $(LOGS)/rule_report.txt
+	$(MAKE) --no-print-directory -o $(BUILD)/6_final.def rule-report RULE_DEF=$(BUILD)/6_final.def \
+	  RULE_REPORT=$(LOGS)/rule_report.txt > $(LOGS)/handoff_rule_report.log 2>&1 \
+	  || grep -q '^rule report: FAIL$$' $(LOGS)/rule_report.txt || { tail -n 20 $(LOGS)/handoff_rule_report.log; exit 1; }
+	cp $(LOGS)/rule_report.txt $@
+	tail -n 1 $@
+
+# committed copies of the small views
+handoff-copy: $(HANDOFF_SMALL)
+	mkdir -p handoff
+	cp $(HANDOFF_SMALL) handoff/
+
+# sizes and sums of the views that are not committed
+handoff-sums: $(HANDOFF_LARGE)
+	$(PYTHON_EXE) scripts/release_sums.py $(HANDOFF_LARGE)
+
 # checks and pictures
 check-floorplan: $(BUILD)/4_placed.def $(BUILD)/scan_chains.txt $(BUILD)/1_synth.v
 	DEF=$(BUILD)/4_placed.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
@@ -133,7 +203,7 @@ SIGNOFF_ARGS ?=
 
 .PHONY: all ci early signoff bench-groups check-route
 
-all: gds views picture
+all: gds views picture handoff
 
 bench-groups:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
