@@ -116,7 +116,7 @@ HANDOFF_LARGE := $(HANDOFF)/dsr.gds $(HANDOFF)/dsr.v $(HANDOFF)/dsr_pg.v \
                  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dsr_$(corner).spef)
 PYTHON_EXE ?= python3
 
-.PHONY: handoff handoff-copy handoff-sums
+.PHONY: handoff handoff-copy handoff-sums check-handoff
 
 handoff: $(HANDOFF_SMALL) $(HANDOFF_LARGE)
 
@@ -167,6 +167,44 @@ $(HANDOFF)/rule_report.txt: $(BUILD)/6_final.def scripts/rule_report.tcl
 	  || grep -q '^rule report: FAIL$$' $(LOGS)/rule_report.txt || { tail -n 20 $(LOGS)/handoff_rule_report.log; exit 1; }
 	cp $(LOGS)/rule_report.txt $@
 	tail -n 1 $@
+
+# checks of the views against the layout and the timer
+HANDOFF_CHECKS := $(BUILD)/handoff_checks
+VIEW_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+check-handoff: check-handoff-lef check-handoff-liberty check-handoff-sdc
+
+.PHONY: check-handoff-lef check-handoff-liberty check-handoff-sdc
+
+check-handoff-lef: $(HANDOFF)/dsr.lef $(BUILD)/6_final.def scripts/check_lef.py
+	$(PYTHON_EXE) scripts/check_lef.py $(HANDOFF)/dsr.lef $(BUILD)/6_final.def \
+	  --tech-lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(addprefix --cell-lef ,$(VIEW_LEFS))
+
+$(HANDOFF_CHECKS)/port_timing_%.txt: $(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final_%.spef $(SETTINGS) scripts/port_timing.tcl $(SDC))
+	mkdir -p $(HANDOFF_CHECKS)
+	export VIEW_CORNER=$* PORT_TIMING=$@; $(call run_stage,scripts/port_timing.tcl,port_timing_$*)
+
+check-handoff-liberty: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dsr_$(corner).lib $(HANDOFF_CHECKS)/port_timing_$(corner).txt) \
+    $(HANDOFF)/dsr.v $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/dsr_$(mode).sdc) scripts/check_liberty.py
+	status=0; for corner in $(VIEW_CORNERS); do \
+	  $(PYTHON_EXE) scripts/check_liberty.py $(HANDOFF)/dsr_$$corner.lib --netlist $(HANDOFF)/dsr.v \
+	    $(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF)/dsr_$(mode).sdc) \
+	    --port-timing $(HANDOFF_CHECKS)/port_timing_$$corner.txt || status=1; \
+	done; exit $$status
+
+# The hand-off constraints must time every port exactly as the project's do.
+$(HANDOFF_CHECKS)/sdc_timing_%.txt: $(call stamp,$(BUILD)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(BUILD)/6_final_$(corner).spef) \
+    $(SETTINGS) scripts/sdc_timing.tcl $(SDC) $(SHIFT_SDC)) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/dsr_$(mode).sdc)
+	mkdir -p $(HANDOFF_CHECKS)
+	export SDC_TIMING=$@ TIMED_SDC=$(if $(filter project_%,$*),$(if $(filter %func,$*),$(FUNC_SDC),$(SHIFT_SDC)),$(HANDOFF)/dsr_$(subst handoff_,,$*).sdc); \
+	  $(call run_stage,scripts/sdc_timing.tcl,sdc_timing_$*)
+
+check-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/sdc_timing_project_$(mode).txt $(HANDOFF_CHECKS)/sdc_timing_handoff_$(mode).txt)
+	status=0; for mode in $(HANDOFF_MODES); do \
+	  if diff $(HANDOFF_CHECKS)/sdc_timing_project_$$mode.txt $(HANDOFF_CHECKS)/sdc_timing_handoff_$$mode.txt > $(HANDOFF_CHECKS)/sdc_timing_$$mode.diff; \
+	  then echo "sdc check $$mode: PASS, $$(grep -c . $(HANDOFF_CHECKS)/sdc_timing_handoff_$$mode.txt) figures equal"; \
+	  else head -n 20 $(HANDOFF_CHECKS)/sdc_timing_$$mode.diff; echo "sdc check $$mode: FAIL"; status=1; fi; \
+	done; exit $$status
 
 # committed copies of the small views
 handoff-copy: $(HANDOFF_SMALL)
@@ -226,6 +264,7 @@ signoff: all
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-route || status=1; \
+	$(MAKE) -k check-handoff || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) check-reset-x RESET_X_NETLIST=$(CHECKS_DIR)/netlist/6_final.v || status=1; \
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/6_final.v || status=1; \
