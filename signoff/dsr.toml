@@ -65,3 +65,32 @@ reason = "request and acknowledge levels of the configuration offer and of the s
 scheme = "qualified"
 from = ["u_regs.held", "u_cfg_cdc.status_held"]
 reason = "the held set and the held status stay still while their request is up, and the capturing clock gate opens on the synchronised request"
+
+# hand-off views, rebuilt from the final database by make handoff
+[[rebuilt]]
+committed = "handoff/dsr.lef"
+built = "build/dsr/handoff/dsr.lef"
+
+[[rebuilt]]
+committed = "handoff/dsr_slow.lib"
+built = "build/dsr/handoff/dsr_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/dsr_typ.lib"
+built = "build/dsr/handoff/dsr_typ.lib"
+
+[[rebuilt]]
+committed = "handoff/dsr_fast.lib"
+built = "build/dsr/handoff/dsr_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/dsr_func.sdc"
+built = "build/dsr/handoff/dsr_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/dsr_shift.sdc"
+built = "build/dsr/handoff/dsr_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/rule_report.txt"
+built = "build/dsr/handoff/rule_report.txt"
