@@ -1,0 +1,303 @@
+Doorframe-DSR integration
+=========================
+
+Doorframe-DSR is delivered as one hard block, ``dsr``, for IHP SG13G2. It
+is placed by the chip as a macro, fed from the chip's TopMetal2 over its
+TopMetal1 supply straps, and timed at the chip level through its Liberty
+views or through its netlist with parasitics. This document gives what the
+chip needs for that. Ports, registers and transfer rules are defined in
+the Doorframe-DSR interface document, and the block's function in the
+Doorframe-DSR specification.
+
+Every figure below is from run 10, the layout that passed the whole
+sign-off (Runs, run 10 and its sign-off). The views are rebuilt from a
+later layout with ``make handoff``, and the figures then change with it.
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/dsr/handoff/`` from the
+final database of the layout. The small views are also committed in
+``handoff/``, and the sign-off fails when a new build no longer gives the
+committed copy.
+
+======================  ==========  ===================================================
+File                    Committed   Contents
+======================  ==========  ===================================================
+``dsr.gds``             no          layout, standard cells and SRAMs merged in
+``dsr.lef``             yes         abstract: outline, pins, obstructions
+``dsr_slow.lib``        yes         timing model at slow_1p08V_125C
+``dsr_typ.lib``         yes         timing model at typ_1p20V_25C
+``dsr_fast.lib``        yes         timing model at fast_1p32V_m40C
+``dsr.v``               no          netlist without supply pins, fill cells left out
+``dsr_pg.v``            no          netlist with ``VDD`` and ``VSS`` on every cell
+``dsr_slow.spef``       no          parasitics at the slow corner (capacitance x 1.12)
+``dsr_typ.spef``        no          parasitics at the typical corner (nominal)
+``dsr_fast.spef``       no          parasitics at the fast corner (capacitance x 0.88)
+``dsr_func.sdc``        yes         constraints of functional operation
+``dsr_shift.sdc``       yes         constraints of scan shift
+``rule_report.txt``     yes         the block's own layout rules on the final layout
+======================  ==========  ===================================================
+
+``make handoff-sums`` prints the size and SHA-256 sum of each view that is
+not committed, for the release notes. Those of run 10:
+
+.. code-block:: text
+
+   file                   bytes  sha256
+   dsr.gds          179,421,420  ea1c23e1e0d2ddf99a693b7279e5068cfcc73ce1639bc91d7ee7a12a5284d32e
+   dsr.v             29,117,645  8e354d2622b00953c6172b3044b70ca86176977aedaf17a71f2d6ea5f336ce8e
+   dsr_pg.v          32,883,337  d0f85cbb67c116ba3bfcd6571cface2e2a6ed9cfee1b507c8876e48615a4e09b
+   dsr_slow.spef    228,914,569  d3ee00c60d094868b8e5ee6c607dd03ea7d37acebea5de77953dc5abe33572df
+   dsr_typ.spef     228,914,570  1eed86ac57de814d724d985007d5c6406b5b912d0f697a48272afcfeaa74189b
+   dsr_fast.spef    228,914,569  f9873d913cdd09eb89ee8ac4c598dc75c2a03df0ab7f112820163ac9287a5827
+
+Outline and keep-out
+--------------------
+
+The block is 2,749.92 x 1,833.30 um with its origin at the south-west
+corner. The north-east 250 x 250 um (x from 2,499.92 to 2,749.92 um, y from
+1,583.30 to 1,833.30 um) belongs to the chip's process monitor. The block
+has no cell and no wire there on Metal1 to Metal5, and the LEF closes that
+square on those five layers. Six TopMetal1 supply straps of the block cross
+it from south to north.
+
+Nothing of the block is drawn on TopMetal2. Its signals use Metal2 to
+TopMetal1, and its own shapes lie under the LEF's obstructions on every
+layer, which the LEF check confirms against the final DEF.
+
+Pins
+----
+
+All signal pins lie on the die edge, 0.20 um wide and 0.72 um deep. The
+positions below are pin centres.
+
+=====  ==========  =====  ================================================  ============================
+Edge   Layer       Pins   Ports                                             Position (um)
+=====  ==========  =====  ================================================  ============================
+west   Metal3      66     ``in_valid``, ``in_data[63:0]``, ``in_ready``     y 1,336.86 to 1,533.42
+east   Metal3      66     ``out_valid``, ``out_data[63:0]``, ``out_ready``  y 1,199.94 to 1,254.54
+north  Metal4      98     ``ring_in_*``, ``ring_out_*``                     x 429.60 to 577.44
+north  Metal4      6      ``core_clk``, ``ring_clk``, ``core_rst_n``,       x 1,275.36 to 1,280.16
+                          ``ring_rst_n``, ``scan_en``, ``test_mode``
+north  Metal4      2      ``scan_in[7]``, ``scan_out[7]``                   x 749.28 and 751.20
+north  Metal4      14     ``scan_in[6:0]``, ``scan_out[6:0]``, in pairs     x 910.08 to 2,361.12
+                          spread over the core
+=====  ==========  =====  ================================================  ============================
+
+The south edge has no pin. Each pin carries the antenna figures of the
+net behind it in the LEF.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins of 28 TopMetal1 straps each, 4 um wide on a
+100.8 um pitch, from y = 3.56 to 1,829.74 um. The first ``VSS`` strap
+starts at x = 6.8 um and the first ``VDD`` strap at x = 14.8 um. Below
+them the block's own grid reaches every standard cell rail and the SRAMs'
+supply pins. The chip connects each strap from its TopMetal2 through
+TopVia2, and every strap must be fed, because the block's drop figure below
+assumes it.
+
+TopMetal2 over the block belongs to the chip. Its straps there must keep
+the kit's rule TM2.bR, which asks 5.0 um of space beside any TopMetal2
+line wider than 5.0 um where the two run side by side for more than
+50 um. ``make check-tm2 TM2_GDS=CHIP.gds`` runs the project's TopMetal2
+check on a merged GDS.
+
+The block's share of the static IR drop is the drop inside the block,
+limited to 3 % on each rail. Sign-off read 1.02 mV on ``VDD`` and 1.12 mV
+on ``VSS`` (0.09 %) at 126.3 mW, the power of the bench's workload at
+128 MHz, with an ideal source at each of the 28 TopMetal1 straps of a
+rail. The drop of the chip's grid up to the straps comes on top of it.
+
+Reserved Metal5 groups
+----------------------
+
+The chip's sensor-timing nets may cross the block on Metal5. Counted from
+the core's south edge at y = 3.78 um, 16 adjacent tracks of every 64
+(6.72 um in every 26.88 um, track pitch 0.42 um) hold no shape of the
+block. The first group runs from y = 3.57 to 10.29 um and the 69th is cut
+at the die's north edge (1,831.41 to 1,833.30 um). Each group spans the
+whole width of the die. The LEF leaves the groups open outside the
+keep-out, and they stay closed inside it. The block's own Metal5 straps lie
+in the middle of the bands between the groups.
+
+Clocks
+------
+
+``core_clk`` runs at 128 MHz in functional operation and ``ring_clk`` at
+25 MHz. In scan shift both run at 25 MHz. The two clocks are asynchronous.
+The figures below are the sign-off's clock check of run 10, with the mean
+insertion delay of the registers that sit on port paths and the spread
+around it.
+
+==========  ================  ==================  ===============
+Clock       Corner            Mean insertion      Skew at ports
+==========  ================  ==================  ===============
+core_clk    slow_1p08V_125C   1.945 ns            0.150 ns
+core_clk    typ_1p20V_25C     1.252 ns            0.084 ns
+core_clk    fast_1p32V_m40C   0.854 ns            0.046 ns
+ring_clk    slow_1p08V_125C   0.936 ns            0.013 ns
+ring_clk    typ_1p20V_25C     0.590 ns            0.014 ns
+ring_clk    fast_1p32V_m40C   0.389 ns            0.014 ns
+==========  ================  ==================  ===============
+
+Each Liberty view gives the whole tree's shortest and longest insertion
+delay on its clock pin (``min_clock_tree_path`` and
+``max_clock_tree_path``). The SRAMs' clock pins are fed about 0.3 ns ahead
+of their read registers, so ``core_clk``'s shortest path is that much
+below the registers'.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-flop synchroniser in its own
+clock domain, and must be held low for at least four cycles of its own
+clock with that clock running. The constraints bound the path from each
+reset port to one period of its clock and leave removal untimed at the
+port, because the synchroniser times the release. After power-up both
+resets must be applied, and the block then waits for software to commit a
+setting before it accepts the first input word.
+
+Test mode and scan
+------------------
+
+``test_mode`` and ``scan_en`` are held low in functional operation. With
+``test_mode`` high the reset ports drive the register resets directly,
+past the synchronisers. ``scan_en`` high shifts every chain, opens every
+clock gate through its test enable and disables the SRAMs. There are
+eight chains from ``scan_in[n]`` to ``scan_out[n]``, with the registers in
+the order of the layout's chain list.
+
+=======  =========  ========  ======================
+Chain    Clock      Length    Pins
+=======  =========  ========  ======================
+0 to 6   core_clk   1,366 or  north, over the core
+                    1,367
+7        ring_clk   228       north, beside the ring
+=======  =========  ========  ======================
+
+Chains 1, 3, 5 and 6 have 1,367 registers and chains 0, 2 and 4 have
+1,366, 9,794 registers in all. A tester shifts at 25 MHz on both clocks.
+
+Timing budgets
+--------------
+
+The delays below are the time that the chip may take outside the block,
+from the launching register's clock to the pin for an input and from the
+pin to the capturing register's clock for an output. Every input is
+assumed to be driven by an sg13g2_buf_4 and every output to carry 10 fF.
+
+=====================================  ===  ========  =========  ==========
+Ports                                  Dir  Clock     func (ns)  shift (ns)
+=====================================  ===  ========  =========  ==========
+``in_valid``, ``in_data``              in   core_clk  3.9        3.9
+``in_ready``                           out  core_clk  3.9        3.9
+``out_ready``                          in   core_clk  3.1        3.1
+``out_valid``, ``out_data``            out  core_clk  3.1        3.1
+``ring_in_valid``, ``ring_in_data``    in   ring_clk  18.0       18.0
+``ring_out_valid``, ``ring_out_data``  out  ring_clk  18.0       18.0
+``scan_in[6:0]``                       in   core_clk  1.953125   10.0
+``scan_out[6:0]``                      out  core_clk  1.953125   10.0
+``scan_in[7]``                         in   ring_clk  10.0       10.0
+``scan_out[7]``                        out  ring_clk  10.0       10.0
+``core_rst_n``                         in   none      7.8125     40.0
+``ring_rst_n``                         in   none      40.0       40.0
+=====================================  ===  ========  =========  ==========
+
+The minimum delay of every port is 0 ns, and ``scan_en`` and
+``test_mode`` are held at 0 in func and at 1 in shift. The reset rows are
+maximum delays from the port that ignore clock latency.
+
+The budgets count from the mean clock arrival at the block's registers, so
+the chip's clock must reach the block's pin one insertion delay ahead of
+the chip's own registers. The hand-off SDC writes this as a
+``-reference_pin`` on every port delay. It names the register nearest the
+mean arrival at all three corners on the run's extracted layout,
+``u_column_load.col_color[368]$_SDFF_PP0_/CLK`` for ``core_clk`` and
+``u_cfg_cdc.status[2]$_SDFF_PP0_/CLK`` for ``ring_clk``. The means that
+this choice was made against are given below. The SDC was evaluated on
+the flow's own extraction, which gives means up to 94 ps away from
+the sign-off's own extraction in the Clocks table, for example 1.931 against
+1.945 ns for ``core_clk`` at the slow corner.
+
+==========  =========  =========  =========
+Clock       slow (ns)  typ (ns)   fast (ns)
+==========  =========  =========  =========
+core_clk    1.931      1.188      0.760
+ring_clk    0.959      0.594      0.383
+==========  =========  =========  =========
+
+The SDC files are plain SDC and read without anything of this repository.
+Each is the project's constraints of that mode with every value resolved,
+clocks propagated, and the project's check finds the same slack at every
+port and corner with either file. The reference pins are leaf pins of the
+netlist, so the SDC serves timing of the netlist with its SPEF. The
+Liberty views carry the same budgets as arcs of their own.
+
+Timing models
+-------------
+
+Each Liberty view is one cell, ``dsr``, written from the final layout with
+its extracted parasitics at that corner, one corner a session. Setup and
+hold constraints at the input pins include the block's 5 % on-chip
+variation derates. Clock-to-output delays do not, so the chip's own cell
+derate applies to them once. At run 10 the derates add 25 to 154 ps to a
+clock-to-output path, depending on corner and port. The model's load axis
+counts the output pin's own capacitance. The block's exceptions that name
+``-to`` or ``-through`` are left out of the model, which can make the
+model tighter than the block.
+
+The project's Liberty check compares every port arc of each view with the
+timer on the same database at the same corner. At run 10 the views lie
+within 4.5 ps of the timer (setup within 4.4 ps, clock to output within
+2.3 ps, hold within 0.1 ps). Setup at the slow corner leaves the core
+clock 7.631 ns as its shortest period.
+
+Left to the chip
+----------------
+
+* Metal fill on every layer, and the kit's density rules, which the
+  block's sign-off did not run.
+* TopMetal2 over the block, with its connection to every TopMetal1
+  strap, and the TM2.bR spacing of its straps.
+* The process monitor in the keep-out, and the sensor-timing nets in the
+  reserved Metal5 groups.
+* Driving every input with a cell no weaker than sg13g2_buf_4, and the
+  clock and reset sequences above.
+
+The block's rule report (``rule_report.txt``) fails on 628.1 um of clock
+trunk wire below Metal4 and 29.4 um above Metal5 at run 10, which stands as
+an open item of the block and does not concern the chip.
+
+Rebuilding the views
+--------------------
+
+The views come from the final database of a layout, so they are rebuilt
+after ``make final``. The tools that run each step are named in the
+Tools document, under Steps and tools.
+
+===================================  =====================================================
+Command                              Result
+===================================  =====================================================
+``make handoff``                     every view in ``build/dsr/handoff/``
+``make check-handoff``               LEF against the DEF, Liberty against the netlist and
+                                     the timer, SDC against the project's constraints
+``make handoff-copy``                the small views copied into ``handoff/``, to commit
+``make handoff-sums``                sizes and SHA-256 sums of the large views
+===================================  =====================================================
+
+=====================  ==========================================================
+View                   Made by
+=====================  ==========================================================
+GDS                    ``flow/gds.py`` from the final DEF, copied
+LEF                    the layout tool's abstract of the final database, with the
+                       reserved groups opened by ``flow/abstract.py``
+Liberty                ``flow/views.tcl``, one session a corner
+netlists               the final stage's netlist, and ``flow/netlist.tcl``
+SPEF                   the final stage (slow, fast) and ``flow/spef.tcl`` (typical)
+SDC                    ``flow/handoff_sdc.tcl``, one session a mode
+rule report            ``make rule-report`` on the final DEF
+=====================  ==========================================================
