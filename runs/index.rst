@@ -39,3 +39,7 @@ no antenna violation by the router's check.
 The sign-off command wrote it (``--record``), and its record check
 compares later runs with it. The mutants that survived that run are
 treated in the record of mutant survivors.
+
+The views handed to the chip team were built from run 10's final
+database and checked as the record of the hand-off views of run 10
+describes.
