@@ -145,9 +145,8 @@ ring_clk    fast_1p32V_m40C   0.389 ns            0.014 ns
 
 Each Liberty view gives the whole tree's shortest and longest insertion
 delay on its clock pin (``min_clock_tree_path`` and
-``max_clock_tree_path``). The SRAMs' clock pins are fed about 0.3 ns ahead
-of their read registers, so ``core_clk``'s shortest path is that much
-below the registers'.
+``max_clock_tree_path``). For ``core_clk`` these include the SRAMs'
+clock pins, which are fed about 0.3 ns ahead of their read registers.
 
 Resets
 ------
