@@ -129,5 +129,19 @@ Not checked
 The GDS, netlists and SPEF are copies of the final stage's files and were
 checked only by their sums. The LEF check reads wires by their centre
 lines and vias by their centres, so a wire's edge that leaves an
-obstruction by less than half its width is not caught. The SDC was not
-read by any tool other than the project's timer.
+obstruction by less than half its width is not caught.
+
+The hand-off SDC was also read by OpenSTA alone, with the kit's typical
+Liberty, ``dsr.v`` and ``dsr_typ.spef`` and nothing of the repository. It
+read both files without a warning and gave the same worst slack as the
+project's timer at the typical corner:
+
+======  ==================  ==================
+Mode    OpenSTA             project's timer
+======  ==================  ==================
+func    +1.6172 / +0.1365   +1.6175 / +0.1365
+shift   +19.7109 / +0.1365  +19.7108 / +0.1365
+======  ==================  ==================
+
+The figures are setup and hold slack in ns. The SDC was read by no other
+tool.
