@@ -15,7 +15,8 @@ SHIFT_SDC := constraints/dsr_shift.sdc
 # The router's own command that holds the clock trunks to their layers
 # comes from a hook that the tool include names.
 export ROUTE_HOOK ?=
-VIEW_CORNERS := slow fast
+TIMING_CORNERS := slow fast
+VIEW_CORNERS := slow typ fast
 
 SETTINGS := flow/settings.tcl
 RTL := $(wildcard rtl/*.sv)
@@ -77,11 +78,16 @@ $(BUILD)/6_eco.odb: $(call stamp,$(BUILD)/6_routed.odb $(SETTINGS) flow/eco.tcl 
 	$(call run_stage,flow/eco.tcl,6_eco)
 	grep -E '^(eco: |timing |routing violations|antenna violations|trunk )' $(LOGS)/6_eco.log
 
-FINAL := $(addprefix $(BUILD)/6_final,.odb .def .v .sdc .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
+FINAL := $(addprefix $(BUILD)/6_final,.odb .def .v .sdc .lef $(foreach corner,$(TIMING_CORNERS),_$(corner).spef))
 
 $(FINAL) &: $(call stamp,$(BUILD)/6_eco.odb $(SETTINGS) flow/final.tcl $(SDC) $(SHIFT_SDC))
 	$(call run_stage,flow/final.tcl,6_final)
 	grep -E '^(timing |Design area)' $(LOGS)/6_final.log
+
+# The typical corner is timed only for the views, on a second extraction
+# of the final database.
+$(BUILD)/6_final_typ.spef: $(call stamp,$(BUILD)/6_final.odb $(SETTINGS) flow/spef.tcl)
+	export VIEW_CORNER=typ; $(call run_stage,flow/spef.tcl,6_spef_typ)
 
 # The timing views are written one corner a session.
 $(BUILD)/6_final_%.lib: $(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final_%.spef $(SETTINGS) flow/views.tcl $(SDC))
@@ -100,6 +106,114 @@ $(BUILD)/6_final.gds: $(call stamp,$(BUILD)/6_final.def flow/gds.py)
 	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" > $(LOGS)/6_gds.log 2>&1 \
 	  || { tail -n 30 $(LOGS)/6_gds.log; rm -f $@; exit 1; }
 	grep '^gds:' $(LOGS)/6_gds.log
+
+# hand-off views
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_SMALL := $(HANDOFF)/dsr.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dsr_$(corner).lib) \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/dsr_$(mode).sdc) $(HANDOFF)/rule_report.txt
+HANDOFF_LARGE := $(HANDOFF)/dsr.gds $(HANDOFF)/dsr.v $(HANDOFF)/dsr_pg.v \
+                 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dsr_$(corner).spef)
+PYTHON_EXE ?= python3
+
+.PHONY: handoff handoff-copy handoff-sums check-handoff
+
+handoff: $(HANDOFF_SMALL) $(HANDOFF_LARGE)
+
+$(HANDOFF)/dsr.gds: $(BUILD)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/dsr.v: $(BUILD)/6_final.v
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/dsr_%.spef: $(BUILD)/6_final_%.spef
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+# The writer's name and version line is left out of the committed views.
+$(HANDOFF)/dsr_%.lib: $(BUILD)/6_final_%.lib
+	mkdir -p $(HANDOFF)
+	sed '1{/^\/\* generated-by: .*\*\/$$/d}' $< > $@
+
+$(HANDOFF)/dsr_pg.v: $(call stamp,$(BUILD)/6_final.odb $(SETTINGS) flow/netlist.tcl)
+	mkdir -p $(HANDOFF)
+	export NETLIST=$@; $(call run_stage,flow/netlist.tcl,handoff_netlist)
+
+# The abstract leaves the routing blockages open that the block keeps free
+# for the chip, apart from the keep-out.
+$(HANDOFF)/dsr.lef: $(BUILD)/6_final.lef $(BUILD)/6_final.def flow/abstract.py
+	mkdir -p $(HANDOFF)
+	$(PYTHON_EXE) flow/abstract.py $(BUILD)/6_final.lef $(BUILD)/6_final.def $@
+
+# The port budgets are written with the reference pin resolved on this
+# layout, at every view corner.
+$(HANDOFF)/dsr_%.sdc: $(call stamp,$(BUILD)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(BUILD)/6_final_$(corner).spef) \
+    $(SETTINGS) flow/handoff_sdc.tcl $(SDC) $(SHIFT_SDC))
+	mkdir -p $(HANDOFF)
+	export HANDOFF_MODE=$* HANDOFF_SDC=$@; $(call run_stage,flow/handoff_sdc.tcl,handoff_sdc_$*)
+	grep '^mean arrival' $(LOGS)/handoff_sdc_$*.log
+
+# The rule report goes out whatever its verdict, since its open rows stand
+# in signoff/pending. A report without a verdict line fails. The inner make
+# is told to take the DEF as it is, because it would otherwise redo the
+# whole flow when the final files were copied in without their stamps.
+$(HANDOFF)/rule_report.txt: $(BUILD)/6_final.def scripts/rule_report.tcl
+	mkdir -p $(HANDOFF) $(LOGS)
+	rm -f $(LOGS)/rule_report.txt
+	$(MAKE) --no-print-directory -o $(BUILD)/6_final.def rule-report RULE_DEF=$(BUILD)/6_final.def \
+	  RULE_REPORT=$(LOGS)/rule_report.txt > $(LOGS)/handoff_rule_report.log 2>&1 \
+	  || grep -q '^rule report: FAIL$$' $(LOGS)/rule_report.txt || { tail -n 20 $(LOGS)/handoff_rule_report.log; exit 1; }
+	cp $(LOGS)/rule_report.txt $@
+	tail -n 1 $@
+
+# checks of the views against the layout and the timer
+HANDOFF_CHECKS := $(BUILD)/handoff_checks
+VIEW_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+check-handoff: check-handoff-lef check-handoff-liberty check-handoff-sdc
+
+.PHONY: check-handoff-lef check-handoff-liberty check-handoff-sdc
+
+check-handoff-lef: $(HANDOFF)/dsr.lef $(BUILD)/6_final.def scripts/check_lef.py
+	$(PYTHON_EXE) scripts/check_lef.py $(HANDOFF)/dsr.lef $(BUILD)/6_final.def \
+	  --tech-lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(addprefix --cell-lef ,$(VIEW_LEFS))
+
+$(HANDOFF_CHECKS)/port_timing_%.txt: $(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final_%.spef $(SETTINGS) scripts/port_timing.tcl $(SDC))
+	mkdir -p $(HANDOFF_CHECKS)
+	export VIEW_CORNER=$* PORT_TIMING=$@; $(call run_stage,scripts/port_timing.tcl,port_timing_$*)
+
+check-handoff-liberty: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dsr_$(corner).lib $(HANDOFF_CHECKS)/port_timing_$(corner).txt) \
+    $(HANDOFF)/dsr.v $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/dsr_$(mode).sdc) scripts/check_liberty.py
+	status=0; for corner in $(VIEW_CORNERS); do \
+	  $(PYTHON_EXE) scripts/check_liberty.py $(HANDOFF)/dsr_$$corner.lib --netlist $(HANDOFF)/dsr.v \
+	    $(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF)/dsr_$(mode).sdc) \
+	    --port-timing $(HANDOFF_CHECKS)/port_timing_$$corner.txt || status=1; \
+	done; exit $$status
+
+# The hand-off constraints must time every port exactly as the project's do.
+$(HANDOFF_CHECKS)/sdc_timing_%.txt: $(call stamp,$(BUILD)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(BUILD)/6_final_$(corner).spef) \
+    $(SETTINGS) scripts/sdc_timing.tcl $(SDC) $(SHIFT_SDC)) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/dsr_$(mode).sdc)
+	mkdir -p $(HANDOFF_CHECKS)
+	export SDC_TIMING=$@ TIMED_SDC=$(if $(filter project_%,$*),$(if $(filter %func,$*),$(FUNC_SDC),$(SHIFT_SDC)),$(HANDOFF)/dsr_$(subst handoff_,,$*).sdc); \
+	  $(call run_stage,scripts/sdc_timing.tcl,sdc_timing_$*)
+
+check-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/sdc_timing_project_$(mode).txt $(HANDOFF_CHECKS)/sdc_timing_handoff_$(mode).txt)
+	status=0; for mode in $(HANDOFF_MODES); do \
+	  if diff $(HANDOFF_CHECKS)/sdc_timing_project_$$mode.txt $(HANDOFF_CHECKS)/sdc_timing_handoff_$$mode.txt > $(HANDOFF_CHECKS)/sdc_timing_$$mode.diff; \
+	  then echo "sdc check $$mode: PASS, $$(grep -c . $(HANDOFF_CHECKS)/sdc_timing_handoff_$$mode.txt) figures equal"; \
+	  else head -n 20 $(HANDOFF_CHECKS)/sdc_timing_$$mode.diff; echo "sdc check $$mode: FAIL"; status=1; fi; \
+	done; exit $$status
+
+# committed copies of the small views
+handoff-copy: $(HANDOFF_SMALL)
+	mkdir -p handoff
+	cp $(HANDOFF_SMALL) handoff/
+
+# sizes and sums of the views that are not committed
+handoff-sums: $(HANDOFF_LARGE)
+	$(PYTHON_EXE) scripts/release_sums.py $(HANDOFF_LARGE)
 
 # checks and pictures
 check-floorplan: $(BUILD)/4_placed.def $(BUILD)/scan_chains.txt $(BUILD)/1_synth.v
@@ -134,7 +248,7 @@ SIGNOFF_ARGS ?=
 
 .PHONY: all ci early signoff bench-groups check-route
 
-all: gds views picture
+all: gds views picture handoff
 
 bench-groups:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
@@ -157,6 +271,7 @@ signoff: all
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-route || status=1; \
+	$(MAKE) -k check-handoff || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) check-reset-x RESET_X_NETLIST=$(CHECKS_DIR)/netlist/6_final.v || status=1; \
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/6_final.v || status=1; \

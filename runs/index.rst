@@ -43,3 +43,7 @@ treated in the record of mutant survivors.
 The project's own layout checks, the rule report and the TopMetal2
 check, were seen failing on copies of run 10's final layout with one
 defect each, as the record of the own layout checks seen failing gives.
+
+The views handed to the chip team were built from run 10's final
+database and checked as the record of the hand-off views of run 10
+describes.
