@@ -19,7 +19,12 @@ if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
   source $::env(ROUTE_HOOK)
 }
 
+# The router writes the congestion report only where some gcell is full,
+# so a missing report counts none.
 proc congested_gcells {report} {
+  if {![file exists $report]} {
+    return 0
+  }
   set file [open $report]
   set count [regexp -all {violation type} [read $file]]
   close $file
@@ -30,6 +35,7 @@ proc congested_gcells {report} {
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete $build_dir/reports/6_congestion.rpt
 global_route {*}$global_route_options -verbose -congestion_report_file $build_dir/reports/6_congestion.rpt
 puts "congested gcells after global route: [congested_gcells $build_dir/reports/6_congestion.rpt]"
 estimate_parasitics -global_routing
