@@ -456,7 +456,13 @@ The tile takes the centre column between the stacks, 1,171 x 1,826 um,
 from the south edge to the north pins, with window rows running west to
 east. The band above the west stack holds the front end at the west pins
 and the ring node at the north pins. The band above the east stack holds
-the output stage at the east pins, under the keep-out.
+the output stage at the east pins, under the keep-out. The channels and
+the bands take at most 30 % of their area in cells during placement, and
+the band above the east stack 40 %, since it also takes the output stage.
+The first placement spreads part of the output stage into the east
+channels; those cells are lifted into the band before the scan chains are
+stitched, so that no clock trunk of the output stage has to cross the
+macros.
 
 =====  ===================================================================
 Edge   Pins
@@ -493,10 +499,23 @@ Three layout rules apply on top of the kit's rules:
 The rule report of the final database gives the trunk wire length by
 layer, the padding violations and the shapes on reserved tracks.
 
+The trunk rule is met in the flow at three places. After the clock tree,
+a trunk buffer or clock gate with a pin under a Metal4 strap is moved
+sideways until every pin keeps 1 um from the straps, because a via stack
+cannot rise under a strap. Before each detailed route, a stack of Via1 to
+Via3 is written over every trunk pin, on a crossing of a Metal2 and a
+Metal3 track inside the pin, and all wires are held to the design's
+tracks, so that the router meets the stacks on Metal4. A trunk net that
+still ends up with wire above Metal5, where the router bridged an antenna
+on a long Metal4 run, gets an antenna diode beside each load and is
+routed again. The clock gates' CLK pins (0.305 x 0.44 um) hold no track
+crossing at which the Via1 enclosure fits, so their stacks are left to
+the router and keep a short jog.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit ``aa96af0``, with the die outline of
-2,749.92 x 1,833.30 um (5,041,343 um2) given under Floorplan. From then on
-an RTL change needs a reason from a report, a review or a failing test,
-named in its commit.
+2,749.92 x 1,833.30 um given under Floorplan (5,041,428 um2 as the
+sign-off measures it). From then on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.

@@ -116,7 +116,10 @@ exits with an error because the rule report fails:
 =========================  ======  ===========================================
 Check                      Result  Figures
 =========================  ======  ===========================================
-scan shift, final netlist  pass    8 chains, 4,117 bits each
+scan shift, final netlist  pass    chains 0 to 6 (core_clk) of 1,366 or
+                                   1,367 flops, chain 7 (ring_clk) of 228;
+                                   4,117 shift cycles on every chain after
+                                   a flush (three times 1,367 and 16)
 four-state reset           pass    RTL and final netlist, 432 words out
 rule report                fail    628.11 um of trunk wire below Metal4,
                                    29.38 um above Metal5 (listed)

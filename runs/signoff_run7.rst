@@ -60,8 +60,10 @@ The drop with the chip's real feed points has not been computed.
 
 The electrical misses and their causes are in the record of run 8 and in
 ``signoff/pending``. The project's own checks on run 7: the scan shift
-simulation of the final netlist passed on all eight chains (4,117 bits
-each), the four-state reset check passed on the final netlist, the
+simulation of the final netlist passed on all eight chains (4,117 shift
+cycles on every chain after a flush, three times the longest chain of
+1,367 flops and a margin of 16; the other chain lengths of run 7 were not
+kept), the four-state reset check passed on the final netlist, the
 TopMetal2 check found no shape and no TM2.bR violation, the floorplan and
 routed-layout checks passed, the final netlist proved equal to the RTL,
 and the rule report failed on 766.5 um of clock trunk wire off Metal4 and
