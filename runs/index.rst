@@ -28,6 +28,7 @@ side 30 %     Global route congestion     global route    -2.110    -7.48     -0
 9             Run 9: the ECO stage        final           0.071     0         0.073     2,623     0      65 %
 10            Run 10: routing reserve     final           0.182     0         0.070     89        0      64 %
 10, sign-off  Whole sign-off of run 10    sign-off        0.290     0         0.064     --        --     64 %
+11            Run 11: clock trunks        final           0.189     0         0.071     0         0      65 %
 ============  ==========================  ==============  ========  ========  ========  ========  =====  ======
 
 The trial's slack is that of cells alone, without wires. The sign-off row
