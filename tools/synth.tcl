@@ -4,7 +4,11 @@ set scratch build/synth
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 
-set_thread_count 4
+# On four threads a build on a busy machine once came out different
+# (95,786 cells against 95,804), so the netlist and every layout behind it
+# could not be rebuilt. On one thread it is the same on every run, and it
+# takes 80 s instead of 64.
+set_thread_count 1
 
 # libraries, slow corner
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
