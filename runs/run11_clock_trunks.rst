@@ -115,6 +115,37 @@ run 10's clock-tree database, routing only, as built        2,870       614.95  
 The pin access settings of the detailed router (via in pin) were not
 tried, since every jog already started inside the pin.
 
+Two more attempts ran on run 11's clock-tree database through the
+routing, ECO and final stages, in a separate work tree, after run 11 was
+built:
+
+==========================================================  ==========  ===========  ==========
+Attempt                                                     Pieces      Below (um)   Above (um)
+==========================================================  ==========  ===========  ==========
+run 11 as built                                             152         59.05        0
+4. Via1 pad allowed to overhang the pin by up to 25 nm      50          31.74        0
+5. as 4, trunk nets with a jog routed again, two rounds     26          18.82        0
+5b. as run 11, trunk nets with a jog routed again           147         57.09        1.26
+==========================================================  ==========  ===========  ==========
+
+4. With the overhang, stacks were written on all 2,598 trunk pins and the
+   CLK pieces fell from 106 to 10. The kit's DRC deck, run flat on 176
+   windows of 4 x 4 um around the 193 pads that leave their pin, found no
+   Metal1 or Via1 marker within 1.5 um of a pad; the same deck found a
+   Metal1 spacing fault put beside one pad on purpose.
+5. A trunk net with any wire below Metal4 lost its wire and was routed
+   again with its stacks. The jogs went away on 21 of 43 nets; on 20 of
+   the other 22 they came back in the same place and at the same length,
+   so the router sets them there whatever the start. Setup fell to +0.180
+   ns and hold to +0.069 ns (run 11: +0.189 and +0.071).
+
+In attempt 5b, routing again without the overhang gained nothing and
+left a trunk on TopMetal1 that three rounds did not clear.
+
+Neither went into the flow: neither reaches zero, attempt 5 gives away
+2 ps of hold against run 10, and the overhanging pads were judged by a
+windowed DRC only. The best figure that the flow reaches is run 11's.
+
 What remains in run 11:
 
 ================================  ======  ===========
