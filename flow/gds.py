@@ -45,5 +45,9 @@ for index in layout.layer_indexes():
         print("gds: shapes on TopMetal2 %s at %s" % (info, top.dbbox_per_layer(index)))
         sys.exit(1)
 
-layout.write(out_file)
+# Without the build time in its headers the file is the same on every
+# build, so its checksum in the release notes can be checked.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print("gds: %s with %d cells, top %s, %s" % (out_file, layout.cells(), top.name, top.dbbox()))
