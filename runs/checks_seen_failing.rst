@@ -89,6 +89,27 @@ found the report could not be judged, and with an exit status of 0 beside
 a ``FAIL`` verdict it refused the report. Each time it ended in ``seen
 failing: FAIL`` with exit status 1.
 
+Run 11
+------
+
+The same target ran on run 11's final layout in a fresh clone, with
+``make seen-failing SEEN_OPEN="trunk-below"`` (2 min 34 s). Run 11 has no
+trunk wire above Metal5, so that row now passes on the unchanged layout
+and fails on its copy:
+
+.. code-block:: text
+
+   layout                 rule                                              unchanged       copy  verdict
+   unchanged              trunk wire below Metal4 (um)                          59.05             fails, open
+   unchanged              trunk wire above Metal5 (um)                              0             pass
+   trunk_metal3.def       trunk wire below Metal4 (um)                          59.05      64.05  seen failing
+   trunk_topmetal1.def    trunk wire above Metal5 (um)                              0          5  seen failing
+   padding.def            padding violations                                        0          1  seen failing
+   reserved_track.def     shapes on reserved tracks                                 0          1  seen failing
+   tm2_close.gds          TM2.bR violations (space < 5.0 um, run > 50 um)           0          1  seen failing
+   tm2_spaced.gds         TM2.bR violations (space < 5.0 um, run > 50 um)           0          0  control
+   seen failing: PASS
+
 Limits
 ------
 
