@@ -9,9 +9,10 @@ chip needs for that. Ports, registers and transfer rules are defined in
 the Doorframe-DSR interface document, and the block's function in the
 Doorframe-DSR specification.
 
-Every figure below is from run 10, the layout that passed the whole
-sign-off (Runs, run 10 and its sign-off). The views are rebuilt from a
-later layout with ``make handoff``, and the figures then change with it.
+Every figure below is from run 11, the layout of release 1.0, and its
+whole sign-off (Runs, run 11 and its sign-off). The views are rebuilt
+from a later layout with ``make handoff``, and the figures then change
+with it.
 
 Views
 -----
@@ -40,17 +41,18 @@ File                    Committed   Contents
 ======================  ==========  ===================================================
 
 ``make handoff-sums`` prints the size and SHA-256 sum of each view that is
-not committed, for the release notes. Those of run 10:
+not committed, for the release notes. Those of run 11, which repeat on
+every clean build:
 
 .. code-block:: text
 
    file                   bytes  sha256
-   dsr.gds          179,421,420  ea1c23e1e0d2ddf99a693b7279e5068cfcc73ce1639bc91d7ee7a12a5284d32e
-   dsr.v             29,117,645  8e354d2622b00953c6172b3044b70ca86176977aedaf17a71f2d6ea5f336ce8e
-   dsr_pg.v          32,883,337  d0f85cbb67c116ba3bfcd6571cface2e2a6ed9cfee1b507c8876e48615a4e09b
-   dsr_slow.spef    228,914,569  d3ee00c60d094868b8e5ee6c607dd03ea7d37acebea5de77953dc5abe33572df
-   dsr_typ.spef     228,914,570  1eed86ac57de814d724d985007d5c6406b5b912d0f697a48272afcfeaa74189b
-   dsr_fast.spef    228,914,569  f9873d913cdd09eb89ee8ac4c598dc75c2a03df0ab7f112820163ac9287a5827
+   dsr.gds          187,106,074  d17685abc59249a11fc511b4e71e9ef4bedabcbac3664b44dd364a31a0a3264b
+   dsr.v             29,433,778  a31a03003426f9cac34ce1f37417f862593c1c638157a8462884e76b6b288232
+   dsr_pg.v          33,312,240  97f520fd2e213b43455c92e852058e51f54d781dab413b14d87905d0b7d9b378
+   dsr_slow.spef    241,604,531  d9fcb6cb2703a6d20534da73b598f9d111786d16e5f9299e9b85f40e87e9b514
+   dsr_typ.spef     241,604,528  f74909f99957a78d1afa68c82698d7db506b9643c42adf0028c4f6edaf7b36c9
+   dsr_fast.spef    241,604,531  d87dd4aee178e2dae00a7739c96d76d30b13ca7e3afc05031d09b6ce23d27d2e
 
 Outline and keep-out
 --------------------
@@ -106,10 +108,11 @@ line wider than 5.0 um where the two run side by side for more than
 check on a merged GDS.
 
 The block's share of the static IR drop is the drop inside the block,
-limited to 3 % on each rail. Sign-off read 1.02 mV on ``VDD`` and 1.12 mV
-on ``VSS`` (0.09 %) at 126.3 mW, the power of the bench's workload at
-128 MHz, with an ideal source at each of the 28 TopMetal1 straps of a
-rail. The drop of the chip's grid up to the straps comes on top of it.
+limited to 3 % on each rail. Sign-off read 1.06 mV on ``VDD`` (0.09 %)
+and 1.15 mV on ``VSS`` (0.10 %) at 128.2 mW, the power of the bench's
+workload at 128 MHz, with an ideal source at each of the 28 TopMetal1
+straps of a rail. The drop of the chip's grid up to the straps comes on
+top of it.
 
 Reserved Metal5 groups
 ----------------------
@@ -128,19 +131,19 @@ Clocks
 
 ``core_clk`` runs at 128 MHz in functional operation and ``ring_clk`` at
 25 MHz. In scan shift both run at 25 MHz. The two clocks are asynchronous.
-The figures below are the sign-off's clock check of run 10, with the mean
+The figures below are the sign-off's clock check of run 11, with the mean
 insertion delay of the registers that sit on port paths and the spread
 around it.
 
 ==========  ================  ==================  ===============
 Clock       Corner            Mean insertion      Skew at ports
 ==========  ================  ==================  ===============
-core_clk    slow_1p08V_125C   1.945 ns            0.150 ns
-core_clk    typ_1p20V_25C     1.252 ns            0.084 ns
-core_clk    fast_1p32V_m40C   0.854 ns            0.046 ns
-ring_clk    slow_1p08V_125C   0.936 ns            0.013 ns
-ring_clk    typ_1p20V_25C     0.590 ns            0.014 ns
-ring_clk    fast_1p32V_m40C   0.389 ns            0.014 ns
+core_clk    slow_1p08V_125C   1.855 ns            0.176 ns
+core_clk    typ_1p20V_25C     1.235 ns            0.146 ns
+core_clk    fast_1p32V_m40C   0.871 ns            0.115 ns
+ring_clk    slow_1p08V_125C   0.913 ns            0.016 ns
+ring_clk    typ_1p20V_25C     0.580 ns            0.007 ns
+ring_clk    fast_1p32V_m40C   0.386 ns            0.014 ns
 ==========  ================  ==================  ===============
 
 Each Liberty view gives the whole tree's shortest and longest insertion
@@ -215,18 +218,20 @@ the chip's clock must reach the block's pin one insertion delay ahead of
 the chip's own registers. The hand-off SDC writes this as a
 ``-reference_pin`` on every port delay. It names the register nearest the
 mean arrival at all three corners on the run's extracted layout,
-``u_column_load.col_color[368]$_SDFF_PP0_/CLK`` for ``core_clk`` and
-``u_cfg_cdc.status[2]$_SDFF_PP0_/CLK`` for ``ring_clk``. The means that
+``u_tile.g_position[8].g_row[7].color_q[41]$_DFF_P_/CLK`` for
+``core_clk`` and ``u_regs.height[6]$_SDFF_PP0_/CLK`` for ``ring_clk``. The means that
 this choice was made against are given below. The SDC was evaluated on
-the flow's own extraction, which gives means up to 94 ps away from
-the sign-off's own extraction in the Clocks table, for example 1.931 against
-1.945 ns for ``core_clk`` at the slow corner.
+the flow's own extraction, which gives means up to 154 ps away from
+the sign-off's own extraction in the Clocks table, for example 1.756
+against 1.855 ns for ``core_clk`` at the slow corner. The sign-off takes
+20 ohm for every via cut from the kit's LEF, the flow's extraction far
+less.
 
 ==========  =========  =========  =========
 Clock       slow (ns)  typ (ns)   fast (ns)
 ==========  =========  =========  =========
-core_clk    1.931      1.188      0.760
-ring_clk    0.959      0.594      0.383
+core_clk    1.756      1.096      0.716
+ring_clk    0.931      0.580      0.375
 ==========  =========  =========  =========
 
 The SDC files are plain SDC and read without anything of this repository.
@@ -243,17 +248,20 @@ Each Liberty view is one cell, ``dsr``, written from the final layout with
 its extracted parasitics at that corner, one corner a session. Setup and
 hold constraints at the input pins include the block's 5 % on-chip
 variation derates. Clock-to-output delays do not, so the chip's own cell
-derate applies to them once. At run 10 the derates add 25 to 154 ps to a
+derate applies to them once. At run 11 the derates add 26 to 143 ps to a
 clock-to-output path, depending on corner and port. The model's load axis
 counts the output pin's own capacitance. The block's exceptions that name
 ``-to`` or ``-through`` are left out of the model, which can make the
 model tighter than the block.
 
 The project's Liberty check compares every port arc of each view with the
-timer on the same database at the same corner. At run 10 the views lie
-within 4.5 ps of the timer (setup within 4.4 ps, clock to output within
-2.3 ps, hold within 0.1 ps). Setup at the slow corner leaves the core
-clock 7.631 ns as its shortest period.
+timer on the same database at the same corner, and allows 5 ps. At run 11
+the typical and fast views lie within 5.0 ps of the timer (setup within
+5.0 ps, clock to output within 1.4 ps, hold within 0.01 ps). The slow view
+lies within 2.2 ps on every arc but one: the setup arc of
+``ring_in_data[35]``, 2.0619 ns in the view against 2.0559 ns in the
+timer, 6.0 ps over, so the check fails there. The view is 6 ps
+pessimistic on an input that has 18 ns of budget.
 
 Left to the chip
 ----------------
@@ -267,9 +275,10 @@ Left to the chip
 * Driving every input with a cell no weaker than sg13g2_buf_4, and the
   clock and reset sequences above.
 
-The block's rule report (``rule_report.txt``) fails on 628.1 um of clock
-trunk wire below Metal4 and 29.4 um above Metal5 at run 10, which stands as
-an open item of the block and does not concern the chip.
+The block's rule report (``rule_report.txt``) fails on 59.05 um of clock
+trunk wire below Metal4 at run 11, in short jogs inside the via stacks at
+trunk pins, which stands as an open item of the block and does not concern
+the chip.
 
 Rebuilding the views
 --------------------

@@ -361,7 +361,7 @@ the mean clock arrival at the block's registers.
 
 The constraints set no slew limit of their own, on clock paths or
 elsewhere, so the cells' Liberty limits apply. The sign-off's clock
-check read at most 71 ps of slew at the clock pins of run 10, at the
+check read at most 63 ps of slew at the clock pins of run 11, at the
 typical corner.
 
 ================================  =================  ============  ===========

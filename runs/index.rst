@@ -29,6 +29,7 @@ side 30 %     Global route congestion     global route    -2.110    -7.48     -0
 10            Run 10: routing reserve     final           0.182     0         0.070     89        0      64 %
 10, sign-off  Whole sign-off of run 10    sign-off        0.290     0         0.064     --        --     64 %
 11            Run 11: clock trunks        final           0.189     0         0.071     0         0      65 %
+11, sign-off  Whole sign-off of run 11    sign-off        0.289     0         0.019     --        --     65 %
 ============  ==========================  ==============  ========  ========  ========  ========  =====  ======
 
 The trial's slack is that of cells alone, without wires. The sign-off row
@@ -36,7 +37,7 @@ gives the command's own figures, over both modes and three corners. A dash in th
 overflow column is a run whose figure was not kept. Every final run had
 no antenna violation by the router's check.
 
-``runs/signoff.csv`` holds the figures of the whole sign-off of run 10.
+``runs/signoff.csv`` holds the figures of the whole sign-off of run 11.
 The sign-off command wrote it (``--record``), and its record check
 compares later runs with it. The mutants that survived that run are
 treated in the record of mutant survivors.
