@@ -43,9 +43,11 @@ compares later runs with it. The mutants that survived that run are
 treated in the record of mutant survivors.
 
 The project's own layout checks, the rule report and the TopMetal2
-check, were seen failing on copies of run 10's final layout with one
-defect each, as the record of the own layout checks seen failing gives.
+check, were seen failing on copies of the final layouts of runs 10 and
+11 with one defect each, as the record of the own layout checks seen
+failing gives.
 
-The views handed to the chip team were built from run 10's final
-database and checked as the record of the hand-off views of run 10
-describes.
+The hand-off views were first built from run 10's final database and
+checked as the record of the hand-off views of run 10 describes. Those of
+release 1.0 come from run 11, and their checks are in the record of run
+11's sign-off.

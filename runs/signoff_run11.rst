@@ -104,9 +104,10 @@ layout and a new sign-off, which did not fit this release.
 The project's own checks
 ------------------------
 
-The same ``make signoff`` then ran the project's own checks on run 11.
-Every one passed but the rule report and the Liberty check of the
-hand-off views, so the target exits with an error:
+The same ``make signoff`` then ran the project's own checks on run 11,
+and the whole target took 2 h 41 min. Every check passed but the rule
+report and the Liberty check of the hand-off views, so the target exits
+with an error:
 
 ==========================  ======  ===========================================
 Check                       Result  Figures
