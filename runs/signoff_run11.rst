@@ -143,3 +143,31 @@ equivalence, final netlist  pass    EQUIVALENT (exit 0)
 The Liberty check's 5 ps tolerance was set on run 10, whose views lay
 within 4.4 ps. It was left as it is; the view errs on the safe side at
 that arc.
+
+Release run
+-----------
+
+The release run rebuilt run 11 in a fresh clone of commit ``27f5875`` in
+an empty build folder (``make all``, 9 min 31 s, with synthesis on one
+thread) and ran ``make signoff SIGNOFF_ARGS=--release`` there, from 08:35
+to 09:26 for the sign-off command. Its rebuilt check found the committed
+hand-off views, and its record check every figure of the whole run above,
+so the layout is the same:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 4 s
+   PASS  lvs          10 of 10 items passed, 2706 s
+   PASS  drc          3 of 3 items passed, 2836 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dsr: 31 passed; not applicable: frozen, levels, faults
+
+The same ``make signoff`` then ran the project's own checks in the clone
+with the results of the table above: floorplan, routed layout, hand-off
+LEF and SDC, scan shift, four-state reset, TopMetal2 and equivalence
+passed, and the rule report and the slow Liberty view failed as before.
+The target took 53 min 30 s and exited with an error for those two.
