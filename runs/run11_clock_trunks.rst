@@ -21,9 +21,9 @@ What run 10 left
 Trunk wire on TopMetal1
 -----------------------
 
-Run 10's routing log names the net in ``DRT-9860`` (a net that misses
-the layers that the route hook gave it) right after the detailed router's
-antenna cure reported ``Inserted 1 jumpers over 1 nets``. The net runs
+Run 10's routing log names the net as one that misses the layers that
+the route hook gave it, right after the detailed router's antenna cure
+reported one bridge on one net. The net runs
 608 um on Metal4 from its root buffer to a ``sg13g2_buf_8`` input, and the
 doubled width of the trunk rule gives that gate a Metal4 area ratio above
 the kit's limit of 200. The router cured it with a bridge, and for a
@@ -91,7 +91,7 @@ Attempt                                                     Pieces      Below (u
 ==========================================================  ==========  ===========  ==========
 run 10's clock-tree database, routing only, as built        2,870       614.95       0
 1. wires held to the design's tracks (same database)        971         543.30       7.14
-1b. as 1, trunk nets routed first (``-first_nets``)         971         543.30       7.14
+1b. as 1, trunk nets routed first                           971         543.30       7.14
 1c. as 1, with the placement changes, full flow             1,142       726.01       1.26
 2. as 1c, trunk cells moved clear of the Metal4 straps      983         515.81       2.52
 3. via stacks written at the pins (run 10's database)       304         281.73       50.38
