@@ -18,5 +18,12 @@ read_spef -corner $corner $build_dir/6_final_$corner.spef
 # port's too, so the inputs are driven ideally here.
 set_drive 0 [all_inputs]
 
+# The model times each input with every other input at the design's
+# transition limit. The ring inputs meet in shared decode gates, so at the
+# kit's 2.5 ns a slow neighbour made a setup arc up to 6 ps pessimistic.
+# The limit is set to a kit index point, and the views pass it to the chip
+# as each pin's max_transition.
+set_max_transition 0.6408 [current_design]
+
 write_timing_model -corner $corner -library_name ${design_name}_$corner -cell_name $design_name \
   $build_dir/6_final_$corner.lib
