@@ -18,7 +18,7 @@ export ROUTE_HOOK ?=
 TIMING_CORNERS := slow fast
 VIEW_CORNERS := slow typ fast
 
-SETTINGS := flow/settings.tcl
+SETTINGS := flow/settings.tcl flow/rc.tcl
 RTL := $(wildcard rtl/*.sv)
 SDC := $(FUNC_SDC) $(wildcard constraints/dsr_common.sdc)
 

@@ -19,9 +19,7 @@ set sram_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
 set site_name CoreSite
 set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 
-# The kit has no RC file of its own, so wire estimates take the platform's
-# correlated values.
-set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_script flow/rc.tcl
 
 # corners
 set corners {slow fast}
@@ -243,11 +241,13 @@ set sram_clock_buffer sg13g2_buf_2
 set sram_clock_lead 0.3
 set sram_clock_stages_max 6
 
-# Hold repair keeps 0.03 ns in hand at the registers and 0.1 ns at the
+# Hold repair keeps 0.08 ns in hand at the registers and 0.1 ns at the
 # SRAM inputs, which IHP's macros need to pass at sign-off. The SRAM clock
 # pins carry the constraints' 0.05 ns of hold uncertainty plus the
-# difference while hold is repaired.
-set hold_margin 0.03
+# difference while hold is repaired. With the sign-off's via resistance
+# in the flow, run 11's worst hold path read 0.01 ns here and about
+# 0.01 ns more in the sign-off, whose cell library is an older revision.
+set hold_margin 0.08
 set sram_hold_uncertainty 0.12
 
 # Hold repair in both modes, since the scan paths are switched off in the
