@@ -222,9 +222,11 @@ check-floorplan: $(BUILD)/4_placed.def $(BUILD)/scan_chains.txt $(BUILD)/1_synth
 picture: $(BUILD)/6_final.png
 density-picture: $(BUILD)/4_placed.png
 
+# The picture's text needs the viewer's window system, which -zz leaves
+# out, so the viewer runs with -z on the offscreen platform.
 $(BUILD)/6_final.png: $(call stamp,$(BUILD)/6_final.def scripts/routed_picture.py)
 	mkdir -p $(LOGS)
-	$(KLAYOUT) -zz -r scripts/routed_picture.py -rd def_file=$(BUILD)/6_final.def -rd lef_files="$(GDS_LEFS)" \
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r scripts/routed_picture.py -rd def_file=$(BUILD)/6_final.def -rd lef_files="$(GDS_LEFS)" \
 	  -rd out_file=$@ > $(LOGS)/6_picture.log 2>&1 || { grep -v '^Warning' $(LOGS)/6_picture.log | tail -n 20; rm -f $@; exit 1; }
 	grep '^picture:' $(LOGS)/6_picture.log
 
