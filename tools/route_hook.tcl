@@ -8,3 +8,7 @@ set_net_routing -layers $clock_trunk_layers [get_nets $trunk_names]
 # and puts the trunks' Metal4 wires on them, off the via stacks at the
 # trunk pins. This option keeps every wire on the design's tracks.
 set global_route_options {-keep_to_tracks}
+
+# The first route of the trunk nets holds every other net as a special
+# net without wire, and the router names each of them in one warning.
+suppress_message DRT 9828
