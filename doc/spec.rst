@@ -419,6 +419,16 @@ A_DIN and up to 1.4 ns on A_ADDR), and the write data comes from the
 previous macro's read register, which loads on the same edge. Hold is
 therefore repaired with both corners loaded.
 
+Every stage estimates and extracts with the same parasitics as the
+sign-off. Wire and via resistance are the kit's technology LEF figures
+(20 ohm for each cut of Via1 to Via4), and wire capacitance per micron
+is fitted to the kit's extraction rules. The flow times the cells with
+the kit's Liberty, which reads the worst setup path about 0.23 ns and
+the worst hold path about 0.03 ns slower than the older revision that
+the sign-off reads. Hold is repaired to 0.08 ns in hand at the
+registers. Setup is repaired to 0.15 ns after the clock tree and on
+the global routes, and to 0.1 ns on extracted wires in the ECO stage.
+
 Floorplan
 ---------
 
@@ -505,7 +515,11 @@ sideways until every pin keeps 1 um from the straps, because a via stack
 cannot rise under a strap. Before each detailed route, a stack of Via1 to
 Via3 is written over every trunk pin, on a crossing of a Metal2 and a
 Metal3 track inside the pin, and all wires are held to the design's
-tracks, so that the router meets the stacks on Metal4. A trunk net that
+tracks, so that the router meets the stacks on Metal4. The trunk nets
+are routed first, alone, and then held as special wires while the other
+nets are routed, so that no other net moves a trunk via. A held trunk
+wire of full width is held 0.21 um wider on each side, which is what the
+trunk rule adds to the spacing. A trunk net that
 still ends up with wire above Metal5, where the router bridged an antenna
 on a long Metal4 run, gets an antenna diode beside each load and is
 routed again. The clock gates' CLK pins (0.305 x 0.44 um) hold no track

@@ -91,16 +91,19 @@ if {[llength $port_buffers] > 0} {
 # capacitance and slew limits on extracted wires
 repair_design
 
+# setup and hold on extracted wires
+# Signal nets routed round the held trunks in the routing stage's last
+# round can come out longer than their global routes, so setup is
+# repaired once more on the extracted wires, then hold.
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_hold
+
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells
 check_placement
 global_connect
-source flow/trunk_stacks.tcl
-
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc [file normalize $build_dir/reports/6_eco_drc.rpt] \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+route_trunks_first [file normalize $build_dir/reports/6_eco_drc.rpt]
 mend_high_trunks [file normalize $build_dir/reports/6_eco_drc.rpt]
 puts "routing violations: [detailed_route_num_drvs]"
 puts "antenna violations: [check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt]"

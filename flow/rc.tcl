@@ -22,6 +22,8 @@ set_layer_rc -via Via4 -resistance 20.0e-03
 set_layer_rc -via TopVia1 -resistance 4.0e-03
 set_layer_rc -via TopVia2 -resistance 2.2e-03
 
-# signal wires on the two lower routing layers, clock trunks on theirs
-set_wire_rc -signal -layers {Metal2 Metal3}
+# Unrouted signal wires take the mean of Metal2 to Metal5 weighted by the
+# lengths that run 11's signal nets have on each (1.39, 2.43, 2.25 and
+# 1.68 m), since long nets are routed high.
+set_wire_rc -signal -resistance 5.15e-04 -capacitance 1.793e-04
 set_wire_rc -clock -layers {Metal4 Metal5}

@@ -65,12 +65,9 @@ check_antennas
 filler_placement $fill_cells
 check_placement
 global_connect
-source flow/trunk_stacks.tcl
 
 # detailed route
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc [file normalize $build_dir/reports/6_route_drc.rpt] \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+route_trunks_first [file normalize $build_dir/reports/6_route_drc.rpt]
 puts "routing violations before repair: [detailed_route_num_drvs]"
 
 # repair on extracted wires
@@ -94,9 +91,7 @@ global_route -end_incremental
 filler_placement $fill_cells
 check_placement
 global_connect
-source flow/trunk_stacks.tcl
-detailed_route -output_drc [file normalize $build_dir/reports/6_route_drc.rpt] \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+route_trunks_first [file normalize $build_dir/reports/6_route_drc.rpt]
 mend_high_trunks [file normalize $build_dir/reports/6_route_drc.rpt]
 puts "routing violations: [detailed_route_num_drvs]"
 puts "antenna violations: [check_antennas -report_file $build_dir/reports/6_antenna.rpt]"

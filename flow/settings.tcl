@@ -190,7 +190,11 @@ set clock_trunk_layers Metal4-Metal5
 set clock_trunk_rule clock_trunk
 set trunk_strap_clearance 1.0
 set trunk_strap_search_sites 40
-set cts_setup_margin 0.3
+# With the flow's own parasitics the estimates after the tree read setup
+# within 0.1 ns of the final extraction (run 12), where the platform's
+# read 0.27 ns better, so the tree's repair keeps less in hand than the
+# 0.3 ns it needed then.
+set cts_setup_margin 0.15
 
 # Nets of the clock ports' trees that drive only clock buffers and the
 # clock pins of clock gates. Antenna diodes do not count.
@@ -292,10 +296,15 @@ proc report_modes {} {
 # options of the global router's own, set by the route hook
 set global_route_options {}
 set route_layer_adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
-# Extraction reads setup about 0.5 ns worse than the global routes, so the
-# repair there aims that much beyond zero.
-set route_setup_margin 0.5
+# With the platform's parasitics extraction read setup about 0.5 ns worse
+# than the global routes. With the flow's own it reads 0.1 ns better
+# (run 12), so the repair there keeps only a small margin.
+set route_setup_margin 0.15
 set extracted_setup_margin 0.05
+# The ECO stage keeps 0.1 ns of setup in hand at the slow corner. The
+# sign-off's library revision reads about 0.23 ns more there (runs,
+# parasitics correlation).
+set eco_setup_margin 0.1
 set antenna_cell sg13g2_antennanp
 # A port meets one buffer or delay cell and nothing else; the ECO stage
 # buffers any that lost theirs with this cell.
@@ -374,7 +383,6 @@ proc protect_trunk_loads {nets} {
 # above its layers. The router moves routed trunks to make way for the
 # nets that it routes again, so one round can leave a new one.
 proc mend_high_trunks {drc_report} {
-  lassign [split $::signal_layers -] bottom_layer top_layer
   for {set round 1} {$round <= $::trunk_mend_rounds} {incr round} {
     set nets [trunks_above_layers]
     if {[llength $nets] == 0} {
@@ -388,12 +396,117 @@ proc mend_high_trunks {drc_report} {
     filler_placement $::fill_cells
     check_placement
     global_connect
-    uplevel #0 source flow/trunk_stacks.tcl
-    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    route_trunks_first $drc_report
   }
   puts "trunk nets above their layers: [llength [trunks_above_layers]]"
 }
 set trunk_mend_rounds 3
+
+# The detailed router moves routed trunks and their written stacks aside
+# for other nets. The trunk nets that have no wire yet are therefore
+# routed first with every other net held, and all trunks are held while
+# the rest is routed. A held net is special and carries its wire as
+# special wires, and gets its own wire back after.
+proc hold_wires {nets} {
+  set held {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net $nets {
+    if {[$net isSpecial]} {
+      continue
+    }
+    $net setSpecial
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      lappend held [list $net NULL]
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set rule [$net getNonDefaultRule]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+        continue
+      }
+
+      # Other nets keep only the default spacing from a special wire, so
+      # a wire of the full width of the net's rule is held wider by what
+      # the rule adds to the spacing.
+      set layer [$shape getTechLayer]
+      set margin 0
+      if {$rule ne "NULL" && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"
+          && min([$shape getDX], [$shape getDY]) >= [$layer_rule getWidth]} {
+        set margin [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+      }
+      odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+        [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}] NONE
+    }
+    # The router reads a special net's own wire as a second net, with a
+    # cut short at every via, so the wire is detached while it is held.
+    $wire detach
+    lappend held [list $net $wire]
+  }
+  return $held
+}
+
+proc release_wires {held} {
+  foreach entry $held {
+    lassign $entry net wire
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {$wire ne "NULL"} {
+      if {[$net getWire] ne "NULL"} {
+        error "held net [$net getName] was routed"
+      }
+      $wire attach $net
+    }
+  }
+}
+
+# Trunk stacks, then a detailed route of the trunk nets that had no wire
+# and one of all other nets with every trunk held.
+proc route_trunks_first {drc_report} {
+  lassign [split $::signal_layers -] bottom_layer top_layer
+  set trunks [clock_trunk_nets]
+  set pending {}
+  foreach net $trunks {
+    if {[$net getWire] eq "NULL"} {
+      lappend pending $net
+      set pending_names([$net getName]) 1
+    }
+  }
+  uplevel #0 source flow/trunk_stacks.tcl
+
+  if {[llength $pending] > 0} {
+    set others {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && ![info exists pending_names([$net getName])]} {
+        lappend others $net
+      }
+    }
+    set held [hold_wires $others]
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    puts "trunk nets routed alone: [llength $pending], violations [detailed_route_num_drvs]"
+    release_wires $held
+  }
+
+  set routed [lmap net $trunks {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]
+  set held [hold_wires $routed]
+  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  puts "trunk nets held: [llength $held] of [llength $trunks], violations [detailed_route_num_drvs]"
+  release_wires $held
+
+  # The router counts the widened wires of held nets against each other,
+  # so the violations are counted again on the released wires.
+  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # final
