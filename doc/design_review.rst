@@ -6,7 +6,7 @@ started, by working concrete cases through it. Each finding below led to
 the change stated in the plan and the specification, and each has a test or
 run that covers it. Bench runs are named by their ``+test`` argument, and
 cases are the files of the same name in ``tests/cases``. Flow and
-sign-off figures are those of run 11 (``runs/index.rst``).
+sign-off figures are those of run 14 (``runs/index.rst``).
 
 Findings
 --------
@@ -40,8 +40,8 @@ Findings
        takes N cycles (3.5 per pixel at N = 7). Both figures are measured
        over whole rows, and the dirty limit is 3.92.
      - ``+test=workload`` and its two figures against the limits (2.0000
-       and 3.5074), and the updater loop in the routed timing of run 11
-       (+0.189 ns at slow) and in sign-off timing (passed).
+       and 3.5074), and the updater loop in the routed timing of run 14
+       (+0.290 ns at slow) and in sign-off timing (passed).
    * - DR-3
      - high
      - With W/2 staging columns, the leading updater column's mask still
@@ -72,7 +72,7 @@ Findings
        the last column of a row has a write slot of its own.
      - Cases edges and two_column in ``+test=cases``, and the testbench on
        the netlist with the kit's SRAM model in sign-off (passed on the
-       synthesized and the final netlist of run 11).
+       synthesized and the final netlist of run 14).
    * - DR-6
      - high
      - The updater loop has no adder cell. A plain updater needs about
@@ -84,7 +84,7 @@ Findings
        bit-exactly in the specification. W stays at 4.
      - Synthesis of one updater at the slow corner (5.66 ns of cells,
        about 1,500 cells an updater), and placed timing at the slow corner
-       of run 11 (+0.37 ns before the clock tree, against the 0.39 ns
+       of run 14 (+0.31 ns before the clock tree, against the 0.39 ns
        allowed below zero).
    * - DR-7
      - high
@@ -94,10 +94,10 @@ Findings
      - The tile takes the whole center column up to the north pins (about
        2.2 mm², near 57 %). The ring node moves above the west stack and
        the output above the east stack.
-     - Floorplan check with the tile region's density (59.8 % in run 11,
-       61.1 % in runs 7 and 10), the global route congestion record, and
+     - Floorplan check with the tile region's density (58.4 % in run 14,
+       59.8 % in run 11), the global route congestion record, and
        run 11's first global route with no edge over the adjusted
-       capacity.
+       capacity (run 14: 49 edges by one or two tracks, open).
    * - DR-8
      - high
      - Every reserved Metal5 group covers one or two cell rails. A via
@@ -105,8 +105,8 @@ Findings
        it out floats a quarter of the rails.
      - Metal4 straps under each TopMetal1 strap collect every rail through
        Via1 to Via3 and reach TopMetal1 only between the groups.
-     - Rule report with zero shapes on reserved tracks (run 11), and the
-       sign-off grid check (passed on run 11).
+     - Rule report with zero shapes on reserved tracks (run 14), and the
+       sign-off grid check (passed on run 14).
    * - DR-9
      - medium
      - Macro input hold is largest at the slow corner (about 1.0 ns on
@@ -117,8 +117,8 @@ Findings
        room for delay cells in the channels, and the SRAM clock branch
        keeps its early arrival.
      - Hold slack at the slow and fast corners in the final timing of
-       run 11 (+0.258 and +0.071 ns) and in sign-off timing (passed on
-       run 11).
+       run 14 (+0.353 and +0.097 ns) and in sign-off timing (passed on
+       run 14).
    * - DR-10
      - high
      - After a core reset alone, a stripe started on the core's reset

@@ -30,6 +30,10 @@ side 30 %     Global route congestion     global route    -2.110    -7.48     -0
 10, sign-off  Whole sign-off of run 10    sign-off        0.290     0         0.064     --        --     64 %
 11            Run 11: clock trunks        final           0.189     0         0.071     0         0      65 %
 11, sign-off  Whole sign-off of run 11    sign-off        0.289     0         0.019     --        --     65 %
+12            Parasitics correlation      final           0.411     0         0.120     91        0      66 %
+12, slack     Parasitics correlation      sign-off slack  0.636     0         0.136     --        --     66 %
+13            Runs 12 to 14               final           0.363     0         0.123     62        0      66 %
+14            Runs 12 to 14               final           0.119     0         0.097     51        0      65 %
 ============  ==========================  ==============  ========  ========  ========  ========  =====  ======
 
 The trial's slack is that of cells alone, without wires. The sign-off row

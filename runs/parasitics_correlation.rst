@@ -141,14 +141,14 @@ Commands
 --------
 
 Each figure above is one session of ``scripts/timing_correlation.tcl``
-with one corner loaded:
+with one corner loaded, run by the layout tool as the stages are (the
+``PNR`` command of the tool include), with these variables:
 
 .. code-block:: text
 
-   CORRELATION_DB=build/dsr/6_final.odb CORRELATION_CORNER=fast CORRELATION_MODE=func \
-   CORRELATION_SPEF=build/dsr/6_final_fast.spef CORRELATION_OUT=fast_func.tsv \
-   CORRELATION_PATHS='hold FROM_PIN TO_PIN' \
-   $(PNR) scripts/timing_correlation.tcl
+   CORRELATION_DB=build/dsr/6_final.odb CORRELATION_CORNER=fast CORRELATION_MODE=func
+   CORRELATION_SPEF=build/dsr/6_final_fast.spef CORRELATION_OUT=fast_func.tsv
+   CORRELATION_PATHS='hold FROM_PIN TO_PIN'
 
 ``CORRELATION_LIBERTY`` names other Liberty files in place of the flow's.
 The fit is ``$PYTHON_EXE scripts/wire_capacitance_fit.py --def
