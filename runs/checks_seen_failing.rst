@@ -110,6 +110,24 @@ and fails on its copy:
    tm2_spaced.gds         TM2.bR violations (space < 5.0 um, run > 50 um)           0          0  control
    seen failing: PASS
 
+Run 14
+------
+
+The target ran on run 14's final layout (3 min 48 s) with
+``SEEN_OPEN="trunk-below"``:
+
+.. code-block:: text
+
+   unchanged              trunk wire below Metal4 (um)                           51.6             fails, open
+   unchanged              trunk wire above Metal5 (um)                              0             pass
+   trunk_metal3.def       trunk wire below Metal4 (um)                           51.6       56.6  seen failing
+   trunk_topmetal1.def    trunk wire above Metal5 (um)                              0          5  seen failing
+   padding.def            padding violations                                        0          1  seen failing
+   reserved_track.def     shapes on reserved tracks                                 0          1  seen failing
+   tm2_close.gds          TM2.bR violations (space < 5.0 um, run > 50 um)           0          1  seen failing
+   tm2_spaced.gds         TM2.bR violations (space < 5.0 um, run > 50 um)           0          0  control
+   seen failing: PASS
+
 Limits
 ------
 
