@@ -9,8 +9,8 @@ chip needs for that. Ports, registers and transfer rules are defined in
 the Doorframe-DSR interface document, and the block's function in the
 Doorframe-DSR specification.
 
-Every figure below is from run 11, the layout of release 1.0, and its
-whole sign-off (Runs, run 11 and its sign-off). The views are rebuilt
+Every figure below is from run 14, the layout of release 1.1, and its
+whole sign-off (Runs, runs 12 to 14 and the sign-off of run 14). The views are rebuilt
 from a later layout with ``make handoff``, and the figures then change
 with it.
 
@@ -41,18 +41,18 @@ File                    Committed   Contents
 ======================  ==========  ===================================================
 
 ``make handoff-sums`` prints the size and SHA-256 sum of each view that is
-not committed, for the release notes. Those of run 11, which repeat on
+not committed, for the release notes. Those of run 14, which repeat on
 every clean build:
 
 .. code-block:: text
 
    file                   bytes  sha256
-   dsr.gds          187,106,074  d17685abc59249a11fc511b4e71e9ef4bedabcbac3664b44dd364a31a0a3264b
-   dsr.v             29,433,778  a31a03003426f9cac34ce1f37417f862593c1c638157a8462884e76b6b288232
-   dsr_pg.v          33,312,240  97f520fd2e213b43455c92e852058e51f54d781dab413b14d87905d0b7d9b378
-   dsr_slow.spef    241,604,531  d9fcb6cb2703a6d20534da73b598f9d111786d16e5f9299e9b85f40e87e9b514
-   dsr_typ.spef     241,604,528  f74909f99957a78d1afa68c82698d7db506b9643c42adf0028c4f6edaf7b36c9
-   dsr_fast.spef    241,604,531  d87dd4aee178e2dae00a7739c96d76d30b13ca7e3afc05031d09b6ce23d27d2e
+   dsr.gds          177,809,614  9d3221dc60792205f4aee6b55f81344f258ce4d9af51fe169e1c706d4f85aadf
+   dsr.v             29,606,873  83379669f7bce0bc9785f8eac23cd24129cb59aca48aa4928663278af615b3a0
+   dsr_pg.v          33,493,795  50e0dd882482547b5c068da9d507ad2dd2d8f0087a853c6fc4c6800e8914d10c
+   dsr_slow.spef    244,617,595  53e61ab44c14e90feaeddc55b2247ac639ff8c0c848cf3602aef82d3ed70294e
+   dsr_typ.spef     244,617,457  68333b5a5d919b8295ca47dd3ebfcadc19aa856d25ab85aab9a13606144475a9
+   dsr_fast.spef    244,617,595  0bd0cfb832c929ba3f6501239ef47dcc784f661929996d7a88aa4e4061eca817
 
 Outline and keep-out
 --------------------
@@ -108,8 +108,8 @@ line wider than 5.0 um where the two run side by side for more than
 check on a merged GDS.
 
 The block's share of the static IR drop is the drop inside the block,
-limited to 3 % on each rail. Sign-off read 1.06 mV on ``VDD`` (0.09 %)
-and 1.15 mV on ``VSS`` (0.10 %) at 128.2 mW, the power of the bench's
+limited to 3 % on each rail. Sign-off read 1.04 mV on ``VDD`` and on
+``VSS`` (0.09 %) at 128.1 mW, the power of the bench's
 workload at 128 MHz, with an ideal source at each of the 28 TopMetal1
 straps of a rail. The drop of the chip's grid up to the straps comes on
 top of it.
@@ -131,19 +131,19 @@ Clocks
 
 ``core_clk`` runs at 128 MHz in functional operation and ``ring_clk`` at
 25 MHz. In scan shift both run at 25 MHz. The two clocks are asynchronous.
-The figures below are the sign-off's clock check of run 11, with the mean
+The figures below are the sign-off's clock check of run 14, with the mean
 insertion delay of the registers that sit on port paths and the spread
 around it.
 
 ==========  ================  ==================  ===============
 Clock       Corner            Mean insertion      Skew at ports
 ==========  ================  ==================  ===============
-core_clk    slow_1p08V_125C   1.855 ns            0.176 ns
-core_clk    typ_1p20V_25C     1.235 ns            0.146 ns
-core_clk    fast_1p32V_m40C   0.871 ns            0.115 ns
-ring_clk    slow_1p08V_125C   0.913 ns            0.016 ns
-ring_clk    typ_1p20V_25C     0.580 ns            0.007 ns
-ring_clk    fast_1p32V_m40C   0.386 ns            0.014 ns
+core_clk    slow_1p08V_125C   1.911 ns            0.102 ns
+core_clk    typ_1p20V_25C     1.219 ns            0.069 ns
+core_clk    fast_1p32V_m40C   0.824 ns            0.044 ns
+ring_clk    slow_1p08V_125C   0.905 ns            0.016 ns
+ring_clk    typ_1p20V_25C     0.583 ns            0.010 ns
+ring_clk    fast_1p32V_m40C   0.400 ns            0.009 ns
 ==========  ================  ==================  ===============
 
 Each Liberty view gives the whole tree's shortest and longest insertion
@@ -218,20 +218,18 @@ the chip's clock must reach the block's pin one insertion delay ahead of
 the chip's own registers. The hand-off SDC writes this as a
 ``-reference_pin`` on every port delay. It names the register nearest the
 mean arrival at all three corners on the run's extracted layout,
-``u_tile.g_position[8].g_row[7].color_q[41]$_DFF_P_/CLK`` for
-``core_clk`` and ``u_regs.height[6]$_SDFF_PP0_/CLK`` for ``ring_clk``. The means that
-this choice was made against are given below. The SDC was evaluated on
-the flow's own extraction, which gives means up to 154 ps away from
-the sign-off's own extraction in the Clocks table, for example 1.756
-against 1.855 ns for ``core_clk`` at the slow corner. The sign-off takes
-20 ohm for every via cut from the kit's LEF, the flow's extraction far
-less.
+``u_tile.g_position[6].g_row[3].luma_q[8]$_DFF_P_/CLK`` for
+``core_clk`` and ``u_regs.height[2]$_SDFF_PP0_/CLK`` for ``ring_clk``. The means that
+this choice was made against are given below, from the flow's own
+extraction with the kit's cell library. The sign-off's means in the
+Clocks table come from its own extraction and the older library
+revision that it reads.
 
 ==========  =========  =========  =========
 Clock       slow (ns)  typ (ns)   fast (ns)
 ==========  =========  =========  =========
-core_clk    1.756      1.096      0.716
-ring_clk    0.931      0.580      0.375
+core_clk    1.969      1.240      0.824
+ring_clk    0.927      0.592      0.401
 ==========  =========  =========  =========
 
 The SDC files are plain SDC and read without anything of this repository.
@@ -248,20 +246,24 @@ Each Liberty view is one cell, ``dsr``, written from the final layout with
 its extracted parasitics at that corner, one corner a session. Setup and
 hold constraints at the input pins include the block's 5 % on-chip
 variation derates. Clock-to-output delays do not, so the chip's own cell
-derate applies to them once. At run 11 the derates add 26 to 143 ps to a
+derate applies to them once. At run 14 the derates add 29 to 191 ps to a
 clock-to-output path, depending on corner and port. The model's load axis
 counts the output pin's own capacitance. The block's exceptions that name
 ``-to`` or ``-through`` are left out of the model, which can make the
 model tighter than the block.
 
+Every pin of the views carries a max_transition of 0.64 ns, an index
+point of the kit's tables. The model writer times each input with every
+other input at the design's transition limit, and at the kit's 2.5 ns a
+slow neighbour in the ring node's shared decode gates made one ring
+input's setup arc 6 ps pessimistic. The chip must keep every input's
+transition and every output's load within that limit, which an
+sg13g2_buf_4 driver and the 10 fF load of the constraints meet by far.
+
 The project's Liberty check compares every port arc of each view with the
-timer on the same database at the same corner, and allows 5 ps. At run 11
-the typical and fast views lie within 5.0 ps of the timer (setup within
-5.0 ps, clock to output within 1.4 ps, hold within 0.01 ps). The slow view
-lies within 2.2 ps on every arc but one: the setup arc of
-``ring_in_data[35]``, 2.0619 ns in the view against 2.0559 ns in the
-timer, 6.0 ps over, so the check fails there. The view is 6 ps
-pessimistic on an input that has 18 ns of budget.
+timer on the same database at the same corner, and allows 5 ps. At run 14
+every view lies within 2.8 ps of the timer (setup within 2.1 ps, clock to
+output within 2.8 ps, hold within 0.01 ps).
 
 Left to the chip
 ----------------
@@ -275,10 +277,9 @@ Left to the chip
 * Driving every input with a cell no weaker than sg13g2_buf_4, and the
   clock and reset sequences above.
 
-The block's rule report (``rule_report.txt``) fails on 59.05 um of clock
-trunk wire below Metal4 at run 11, in short jogs inside the via stacks at
-trunk pins, which stands as an open item of the block and does not concern
-the chip.
+The block's rule report (``rule_report.txt``) fails on 51.60 um of clock
+trunk wire below Metal4 at run 14, in short jogs at trunk pins, which
+stands as an open item of the block and does not concern the chip.
 
 Rebuilding the views
 --------------------

@@ -34,6 +34,7 @@ side 30 %     Global route congestion     global route    -2.110    -7.48     -0
 12, slack     Parasitics correlation      sign-off slack  0.636     0         0.136     --        --     66 %
 13            Runs 12 to 14               final           0.363     0         0.123     62        0      66 %
 14            Runs 12 to 14               final           0.119     0         0.097     51        0      65 %
+14, sign-off  Whole sign-off of run 14    sign-off        0.480     0         0.118     --        --     65 %
 ============  ==========================  ==============  ========  ========  ========  ========  =====  ======
 
 The trial's slack is that of cells alone, without wires. The sign-off row
@@ -41,17 +42,23 @@ gives the command's own figures, over both modes and three corners. A dash in th
 overflow column is a run whose figure was not kept. Every final run had
 no antenna violation by the router's check.
 
-``runs/signoff.csv`` holds the figures of the whole sign-off of run 11.
+From run 12 on, the flow's timing uses its own parasitics and the kit's
+cell library, which reads setup up to 0.23 ns slower than the older
+revision that the sign-off reads (the parasitics correlation record).
+
+``runs/signoff.csv`` holds the figures of the whole sign-off of run 14.
 The sign-off command wrote it (``--record``), and its record check
 compares later runs with it. The mutants that survived that run are
 treated in the record of mutant survivors.
 
 The project's own layout checks, the rule report and the TopMetal2
-check, were seen failing on copies of the final layouts of runs 10 and
-11 with one defect each, as the record of the own layout checks seen
+check, were seen failing on copies of the final layouts of runs 10, 11
+and 14 with one defect each, as the record of the own layout checks seen
 failing gives.
 
 The hand-off views were first built from run 10's final database and
 checked as the record of the hand-off views of run 10 describes. Those of
 release 1.0 come from run 11, and their checks are in the record of run
-11's sign-off.
+11's sign-off. Those of release 1.1 come from run 14, written with the
+transition limit that the record of the hand-off Liberty check of run 11
+explains, and their checks are in the record of run 14's sign-off.

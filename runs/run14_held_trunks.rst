@@ -24,8 +24,8 @@ Figure                               Run 11      Run 12      Run 13      Run 14
 ===================================  ==========  ==========  ==========  ==========
 setup, slow (ns)                     +0.189      +0.411      +0.363      +0.119
 hold, fast (ns)                      +0.071      +0.120      +0.123      +0.097
-sign-off setup, all corners (ns)     +0.289      +0.636      --          see below
-sign-off hold, all corners (ns)      +0.019      +0.136      --          see below
+sign-off setup, all corners (ns)     +0.289      +0.636      --          +0.480
+sign-off hold, all corners (ns)      +0.019      +0.136      --          +0.118
 trunk wire below Metal4 (um)         59.05       84.32       116.48      51.60
 trunk wire above Metal5 (um)         0           0           0           0
 router and antenna violations        0           0           0           0
@@ -36,7 +36,8 @@ core utilization                     65 %        66 %        66 %        65 %
 Run 14's first pass through the ECO stage, without its setup repair, ended
 at +0.045 ns in the flow, and the sign-off's slack run read +0.473 ns of
 setup and +0.118 ns of hold on that database. The setup repair took the
-flow to +0.119 ns. The whole sign-off of run 14 is recorded on its own.
+flow to +0.119 ns. The sign-off rows of run 14 come from its whole
+sign-off, which has a record of its own.
 
 Held trunks
 -----------
@@ -70,9 +71,11 @@ to output at the slow corner). The ECO stage now repairs setup on the
 extracted wires with 0.1 ns in hand and routes the changed nets with the
 trunks held, which took the flow from +0.045 to +0.119 ns.
 
-Run 14 keeps 12 jogs at buffer pins (23.10 um) against run 11's 44. They
-were made in the trunks' own route or in a later round, not by other nets
-moving a written via. The 108 jogs at clock-gate CLK pins (28.50 um)
+Run 14 keeps 12 jogs at buffer pins (23.10 um) against run 11's 44. The
+stack writer left out three buffer pins that lie under a Metal4 strap
+(``skipped, strap on Metal4: 3`` in the routing log), and the others
+were made in the trunks' own route or in a later round, not by other
+nets moving a written via. The 108 jogs at clock-gate CLK pins (28.50 um)
 remain, because no stack is written there.
 
 .. code-block:: text
@@ -150,11 +153,30 @@ it reported 1,243 mismatches and exited 1.
 A Via1 pad that overhangs the CLK pin by up to 25 nm puts the stack on
 the track crossing. On run 11's clock-tree database it took the CLK-pin
 jogs from 106 to 10 with no router violation (the record of run 11's
-clock trunks, attempt 4). Its layout was given to the sign-off's own DRC, main and extra
-rules, with ``signoff run signoff/dsr.toml --only drc`` and an output
-folder of its own. The verdict is given below. The pad is not in run 14,
-because that verdict was not known when run 14's whole sign-off had to
-start.
+clock trunks, attempt 4). Its layout was given to the sign-off's own
+DRC, main and extra rules, with ``signoff run signoff/dsr.toml --only
+drc`` and an output folder of its own. The run was stopped twice before
+its verdict, first when the session that had started it ended, then to
+keep memory for run 14's whole sign-off, which ran beside it. Four of
+the six decks of extra rules had finished, all with no marker:
+
+==========  ==================================================  =======
+Deck        Rules                                               Markers
+==========  ==================================================  =======
+extra1      LU.a                                                0
+extra2      LU.d                                                0
+extra3      LU.d1                                               0
+extra5      M1.c, M1.c1, M1.d, V1.b1, V1.c1 and the rest of 90  0
+==========  ==================================================  =======
+
+Extra5 holds the Via1 end-cap enclosure (V1.c1), which bears on a pad
+that overhangs its pin. The main decks, which hold the Metal1 spacing
+and the Via1 rules (M1.a, M1.b, V1.a, V1.c), and two decks of extra
+rules did not finish, so the pad is not judged, and it is not in the
+flow. Because a pad of the kit's own Via1 may put these stacks on the
+crossing, the jogs at CLK pins are not shown to be forced by the grid
+and the via rules, and the specification's via stack was not widened to
+take them in.
 
 First global route
 ------------------
@@ -196,12 +218,14 @@ trunk wire below Metal4 (um)         51.60         37.00
 at CLK pins                          108 / 28.50   121 / 21.87
 at buffer pins                       12 / 23.10    11 / 15.13
 router and antenna violations        0             0
+sign-off setup / hold (ns)           +0.480/0.118  +0.552/0.135
 ===================================  ============  ============================
 
 The trial came after run 14's whole sign-off had started, and a new
 layout and sign-off did not fit the time left for release 1.1, so the
-trial stays a record and release 1.1 keeps run 14. It was not signed
-off. The placement stage's estimates are the next change to the flow.
+trial stays a record and release 1.1 keeps run 14. Of the sign-off,
+only its slack was run on the trial (``--only slack``). The placement
+stage's estimates are the next change to the flow.
 
 Not checked
 -----------
