@@ -129,5 +129,22 @@ equivalence, final netlist  pass    EQUIVALENT (exit 0)
 Release run
 -----------
 
-@RELEASE_SECTION@
+The release run rebuilt run 14 in a fresh clone in an empty build
+folder. ``make all`` ran at commit ``88d26ee`` (10 min 59 s) and gave the
+final DEF and GDS of the whole run byte for byte. The clone was then
+brought to ``dc71e7b``, which adds only this run's record, and ``make
+signoff SIGNOFF_ARGS=--release`` took 43 min 45 s there:
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   PASS  lvs          10 of 10 items passed, 2150 s
+   PASS  drc          3 of 3 items passed, 2270 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dsr: 31 passed; not applicable: frozen, levels, faults
+
+The record check found the figures of ``runs/signoff.csv`` again, and the
+rebuilt check the committed hand-off views. The project's own checks
+gave the results of the whole run, with the rule report failing alone.
 
