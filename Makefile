@@ -242,6 +242,14 @@ check-route: $(BUILD)/6_final.odb
 	  ROUTE_DRC=$(BUILD)/reports/6_eco_drc.rpt $(PNR) scripts/check_route.tcl > $(LOGS)/check_route.log 2>&1; \
 	  status=$$?; grep -vE '^(\[|read |generated-by)' $(LOGS)/check_route.log; exit $$status
 
+# track crossings for a via stack at the trunk pins and at every clock
+# gate of the kit (the record in runs/ is written by this target)
+.PHONY: clock-gate-access
+clock-gate-access: $(BUILD)/6_final.odb scripts/clock_gate_access.tcl
+	ODB=$(BUILD)/6_final.odb $(PNR) scripts/clock_gate_access.tcl > $(LOGS)/clock_gate_access.log 2>&1 \
+	  || { tail -n 5 $(LOGS)/clock_gate_access.log; exit 1; }
+	sed -n '/^clock gate access on/,$$p' $(LOGS)/clock_gate_access.log > runs/clock_gate_access.txt
+
 # sign-off
 SIGNOFF ?= signoff
 CONFIG := signoff/dsr.toml

@@ -1,6 +1,6 @@
 set clock_ports {core_clk ring_clk}
 set clock_buffer_pattern {^sg13g2_(buf|inv)_[0-9]+$}
-set clock_gate_pattern {^sg13g2_slgcp_[0-9]+$}
+set clock_gate_pattern {^sg13g2_lgcp_[0-9]+$}
 set cut_layer Via1
 set pad_layer Metal1
 set x_track_layers {Metal2 Metal4}
@@ -290,16 +290,24 @@ proc overhang {pad rect} {
   return [expr {max(0, $rx0 - $px0, $px1 - $rx1, $ry0 - $py0, $py1 - $ry1)}]
 }
 
-# One line for each trunk pin, row orientation, cell orientation and
-# phase: crossings in the pin, those that take a pad, and otherwise the
-# smallest overhang at a crossing. Where none fits, the last column gives
-# the pads that would fit with the x on a track and the y free, and how
-# far that y lies from the nearest Metal3 track.
-set crossing_total 0
-set lines {}
-foreach key [lsort [array names pin_count]] {
-  lassign [split $key /] master_name pin_name
+# One line for each pin, row orientation, cell orientation and phase:
+# crossings in the pin, those that take a pad, and otherwise the smallest
+# overhang at a crossing. Where none fits, the last column gives the pads
+# that would fit with the x on a track and the y free, and how far that y
+# lies from the nearest Metal3 track. The on-track points of each case are
+# appended to the verdict array.
+proc pin_cases {master_name pin_name count placed_name verdict_name} {
+  upvar $placed_name placed $verdict_name verdict
+  global phases row_orients x_step y_step pad_vias crossing_total
+  set key $master_name/$pin_name
   set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    fail "no master $master_name"
+  }
+  if {[$master findMTerm $pin_name] eq "NULL"} {
+    fail "no pin $pin_name on $master_name"
+  }
+  set lines {}
   foreach {row_orient cell_orients} $row_orients {
     foreach cell_orient $cell_orients {
       if {($cell_orient in {MY R180} && ![$master getSymmetryY])
@@ -307,6 +315,9 @@ foreach key [lsort [array names pin_count]] {
         continue
       }
       set rects [pin_rects $master $pin_name $cell_orient]
+      if {[llength $rects] == 0} {
+        fail "$key has no shape on $::pad_layer"
+      }
       foreach phase_key [lsort [array names phases $row_orient,*]] {
         lassign [split $phase_key ,] - x_phase y_phase
         set crossings {}
@@ -364,23 +375,117 @@ foreach key [lsort [array names pin_count]] {
           set summary [expr {$best eq "" ? "-" : "[lindex $best 1] over by [nm [lindex $best 0]]"}]
           set free_y [expr {[llength $free_y] ? [join [lsort -unique $free_y] {, }] : "none"}]
         }
-        lappend lines [format "  %-20s %5d %-3s %-4s %6d %5d %5d %6d %6d  %-26s %s" $key $pin_count($key) \
+        lappend lines [format "  %-20s %5d %-3s %-4s %6d %5d %5d %6d %6d  %-26s %s" $key $count \
           $row_orient $cell_orient $placed_count [nm $x_phase] [nm $y_phase] [dict size $crossings] $points $summary $free_y]
         lappend verdict($key) $points
       }
     }
   }
+  return $lines
+}
+
+set crossing_total 0
+set lines {}
+set header [format "  %-20s %5s %-3s %-4s %6s %5s %5s %6s %6s  %-26s %s" master/pin pins row cell placed x_nm y_nm \
+  in_pin fit "first fit (nm) / least overhang (nm)" "pads with y off the track (nm)"]
+foreach key [lsort [array names pin_count]] {
+  lassign [split $key /] master_name pin_name
+  lappend lines {*}[pin_cases $master_name $pin_name $pin_count($key) placed verdict]
 }
 
 puts ""
 puts "on-track points for a $cut_layer pad inside one $pad_layer shape of the pin"
-puts [format "  %-20s %5s %-3s %-4s %6s %5s %5s %6s %6s  %-26s %s" master/pin pins row cell placed x_nm y_nm \
-  in_pin fit "first fit (nm) / least overhang (nm)" "pads with y off the track (nm)"]
+puts $header
 puts [join $lines \n]
 
 puts ""
 foreach key [lsort [array names verdict]] {
   set with [llength [lsearch -all -not -exact $verdict($key) 0]]
   puts [format "  %-22s %s" $key [expr {$with ? "crossing in $with of [llength $verdict($key)] cases" : "no crossing in any orientation or position"}]]
+}
+
+# Every integrated clock gate of the kit's library, placed or not: the
+# cells that the kit's Liberty marks clock_gating_integrated_cell, with
+# their clock and gated-clock pins as it names them, drawn from the LEF
+# in the database.
+set liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+if {[info exists ::env(CLOCK_GATE_LIBERTY)]} {
+  set liberty $::env(CLOCK_GATE_LIBERTY)
+}
+if {![file readable $liberty]} {
+  fail "cannot read $liberty"
+}
+set stream [open $liberty]
+set cell ""
+set pin ""
+array set kit_gates {}
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line - name]} {
+    set cell $name
+    set pin ""
+  } elseif {[regexp {^\s*pin\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line - name]} {
+    set pin $name
+  } elseif {[regexp {clock_gating_integrated_cell\s*:\s*"?([a-z_]+)"?} $line - kind]} {
+    if {$cell eq ""} {
+      fail "clock_gating_integrated_cell outside a cell in $liberty"
+    }
+    dict set kit_gates($cell) kind $kind
+  } elseif {[regexp {clock_gate_(clock|out)_pin\s*:\s*"?true"?} $line - role]} {
+    if {$cell eq "" || $pin eq ""} {
+      fail "clock_gate_${role}_pin outside a pin in $liberty"
+    }
+    dict set kit_gates($cell) $role $pin
+  }
+}
+close $stream
+if {[array size kit_gates] == 0} {
+  fail "no integrated clock gate in $liberty"
+}
+set kit_lines {}
+array set kit_verdict {}
+array set kit_placed {}
+foreach cell [lsort [array names kit_gates]] {
+  foreach field {kind clock out} {
+    if {![dict exists $kit_gates($cell) $field]} {
+      fail "$cell: no $field in $liberty"
+    }
+  }
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    fail "$cell of the Liberty is not in the database's libraries"
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne $pad_layer} {
+          fail "$cell/[$mterm getName] has a shape on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  set instances 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $cell} {
+      incr instances
+      incr kit_placed($cell/[dict get $kit_gates($cell) clock],[$inst getOrient])
+      incr kit_placed($cell/[dict get $kit_gates($cell) out],[$inst getOrient])
+    }
+  }
+  foreach role {clock out} {
+    set pin_name [dict get $kit_gates($cell) $role]
+    lappend kit_lines {*}[pin_cases $cell $pin_name $instances kit_placed kit_verdict]
+  }
+  puts [format "kit clock gate %-16s %-26s clock %-4s out %-4s instances %d" $cell \
+    [dict get $kit_gates($cell) kind] [dict get $kit_gates($cell) clock] [dict get $kit_gates($cell) out] $instances]
+}
+puts ""
+puts "every integrated clock gate of $liberty"
+puts $header
+puts [join $kit_lines \n]
+puts ""
+foreach key [lsort [array names kit_verdict]] {
+  set with [llength [lsearch -all -not -exact $kit_verdict($key) 0]]
+  set cases [llength $kit_verdict($key)]
+  puts [format "  %-22s %s" $key [expr {$with == $cases ? "crossing in every case ($cases)" : ($with ? "crossing in $with of $cases cases" : "no crossing in any orientation or position")}]]
 }
 puts "clock gate access: $crossing_total on-track points"
