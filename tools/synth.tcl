@@ -19,10 +19,10 @@ read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 flow_source $platform/setRC.tcl
 
 # Scan flops and delay cells are left to the layout flow, which swaps in the scan flops and repairs hold.
-# Every clock gate must take the scan enable, so the gate without a test input is barred too.
+# The clock gate wrapper instantiates its gate; the gate with a test input is barred, so no other appears.
 set_dont_use -quiet {
   sg13g2_IOPad* sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold
-  sg13g2_sdf* sg13g2_dlygate4sd* sg13g2_lgcp_1
+  sg13g2_sdf* sg13g2_dlygate4sd* sg13g2_slgcp_1
 }
 
 # registers as written
@@ -38,7 +38,7 @@ read_rtl -top dsr {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/dsr_func.sdc
 
 # instantiated clock gates, all inside the clock gate wrapper
-set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *u_cell]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_lgcp_1" *u_cell]
 
 file mkdir $scratch
 file delete -force $scratch/stages
