@@ -8,7 +8,7 @@ set lefs [list \
 set clock_ports {core_clk ring_clk}
 set trunk_layers {Metal4 Metal5}
 set clock_buffer_pattern {^sg13g2_(buf|inv)_[0-9]+$}
-set clock_gate_pattern {^sg13g2_slgcp_[0-9]+$}
+set clock_gate_pattern {^sg13g2_lgcp_[0-9]+$}
 set scan_flop_pattern {^sg13g2_sdf}
 set filler_pattern {^sg13g2_fill_[0-9]+$}
 set padding_sites 1

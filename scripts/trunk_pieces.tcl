@@ -1,7 +1,7 @@
 set clock_ports {core_clk ring_clk}
 set trunk_layers {Metal4 Metal5}
 set clock_buffer_pattern {^sg13g2_(buf|inv)_[0-9]+$}
-set clock_gate_pattern {^sg13g2_slgcp_[0-9]+$}
+set clock_gate_pattern {^sg13g2_lgcp_[0-9]+$}
 set length_bins {0.1 0.2 0.3 0.48 1 3}
 set longest_count 10
 
