@@ -169,13 +169,15 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   lappend row_spans([$box yMin]) [list [$box xMin] [$box xMax]]
 }
+# fixed cells with the padding around them
+set padding [expr {$padding_sites * $site_width}]
 foreach inst [$block getInsts] {
   if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend fixed_spans([$box yMin]) [list [$box xMin] [$box xMax]]
+    lappend fixed_spans([$box yMin]) [list [expr {[$box xMin] - $padding}] [expr {[$box xMax] + $padding}]]
   }
 }
-proc overlaps_moved {inst x} {
+proc overlaps_held {inst x} {
   lassign [$inst getLocation] - y
   set x1 [expr {$x + [[$inst getMaster] getWidth]}]
   set inside 0
@@ -194,16 +196,19 @@ proc overlaps_moved {inst x} {
       return 1
     }
   }
-  foreach other $::moved {
-    lassign [$other getLocation] ox oy
-    if {$oy == $y && $x < $ox + [[$other getMaster] getWidth] && $ox < $x1} {
+  foreach other [expr {[info exists ::held_in_row($y)] ? $::held_in_row($y) : {}}] {
+    lassign [$other getLocation] ox
+    if {$other ne $inst && $x < $ox + [[$other getMaster] getWidth] && $ox < $x1} {
       return 1
     }
   }
   return 0
 }
-set moved {}
-set stuck 0
+
+# The tree's cells are legalized first, so that every trunk cell has its
+# final row before it is moved off a strap and held.
+detailed_placement
+set trunk_cells {}
 foreach net [clock_trunk_nets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -211,42 +216,83 @@ foreach net [clock_trunk_nets] {
       continue
     }
     set seen($inst) 1
-    lassign [$inst getLocation] x y
-    if {![under_strap $inst $x]} {
-      continue
+    lappend trunk_cells $inst
+    lappend held_in_row([lindex [$inst getLocation] 1]) $inst
+  }
+}
+# The search goes along the cell's own row first, then one and two rows
+# up and down, since a wide root buffer in a channel between macros found
+# no place in its row.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+set stuck 0
+foreach inst $trunk_cells {
+  lassign [$inst getLocation] x y
+  if {![under_strap $inst $x]} {
+    continue
+  }
+  set found 0
+  foreach rows {0 1 -1 2 -2} {
+    set candidate_y [expr {$y + $rows * $row_height}]
+    if {$rows != 0} {
+      $inst setLocation $x $candidate_y
     }
-    set found 0
-    for {set step 1} {$step <= $trunk_strap_search_sites && !$found} {incr step} {
+    for {set step [expr {$rows == 0 ? 1 : 0}]} {$step <= $trunk_strap_search_sites && !$found} {incr step} {
       foreach sign {1 -1} {
         set candidate [expr {$x + $sign * $step * $site_width}]
-        if {![under_strap $inst $candidate] && ![overlaps_moved $inst $candidate]} {
-          $inst setLocation $candidate $y
-          $inst setPlacementStatus FIRM
-          lappend moved $inst
+        if {![under_strap $inst $candidate] && ![overlaps_held $inst $candidate]} {
+          $inst setLocation $candidate $candidate_y
           set found 1
           break
         }
       }
     }
-    if {!$found} {
-      incr stuck
+    if {$found} {
+      break
     }
   }
-}
-puts "trunk cells moved clear of metal4 straps: [llength $moved]"
-
-detailed_placement
-foreach inst $moved {
-  $inst setPlacementStatus PLACED
-}
-set still 0
-foreach inst $moved {
-  if {[under_strap $inst [lindex [$inst getLocation] 0]]} {
-    incr still
+  if {$found} {
+    incr moved
+    if {$candidate_y != $y} {
+      puts "trunk cell moved to another row: [$inst getName] from $x $y to $candidate $candidate_y"
+      set held_in_row($y) [lsearch -all -inline -not -exact $held_in_row($y) $inst]
+      lappend held_in_row($candidate_y) $inst
+      $inst setOrient [[lindex [lmap row [$block getRows] {
+        expr {[[$row getBBox] yMin] == $candidate_y ? $row : [continue]}
+      }] 0] getOrient]
+    }
+  } else {
+    $inst setLocation $x $y
+    incr stuck
   }
 }
-puts "trunk cells still under a strap: $still, left in place: $stuck"
-check_placement
+puts "trunk cells moved clear of metal4 straps: $moved, found no place: $stuck"
+
+# Every trunk cell then stays where it is for the rest of the flow. The
+# later legalizations (after each repair and each round of diodes) had
+# moved 87 of them in run 14, some under a strap and some after their
+# stacks were routed, which the router then mended with jogs below
+# Metal4. Any trunk cell whose pin still lies under a strap is listed and
+# stops the stage.
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+detailed_placement
+set still {}
+foreach inst $trunk_cells {
+  if {[under_strap $inst [lindex [$inst getLocation] 0]]} {
+    lappend still "[$inst getName] ([[$inst getMaster] getName]) at [$inst getLocation]"
+  }
+}
+puts "trunk cells held in place: [llength $trunk_cells]"
+puts "trunk cells under a strap: [llength $still]"
+foreach line $still {
+  puts "  under a strap: $line"
+}
+if {[llength $still] > 0} {
+  error "[llength $still] trunk cells have a pin under a Metal4 strap"
+}
+check_placement -verbose
 global_connect
 
 # trunk rule

@@ -184,12 +184,12 @@ set shift_sdc constraints/dsr_shift.sdc
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_buffer_pattern {^sg13g2_(buf|inv)_[0-9]+$}
-set clock_gate_pattern {^sg13g2_slgcp_[0-9]+$}
+set clock_gate_pattern {^sg13g2_lgcp_[0-9]+$}
 set clock_cluster_size 8
 set clock_trunk_layers Metal4-Metal5
 set clock_trunk_rule clock_trunk
 set trunk_strap_clearance 1.0
-set trunk_strap_search_sites 40
+set trunk_strap_search_sites 100
 # With the flow's own parasitics the estimates after the tree read setup
 # within 0.1 ns of the final extraction (run 12), where the platform's
 # read 0.27 ns better, so the tree's repair keeps less in hand than the

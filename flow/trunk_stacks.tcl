@@ -179,6 +179,7 @@ proc stack_points {iterm aim_x aim_y} {
 set pin_count 0
 set stack_count 0
 set skipped [dict create]
+set skipped_pins {}
 set stacks [dict create]
 foreach net [clock_trunk_nets] {
   set iterms {}
@@ -212,6 +213,7 @@ foreach net [clock_trunk_nets] {
     set points [stack_points $iterm $aim_x $aim_y]
     if {[llength $points] == 0} {
       dict incr skipped "no track crossing in the pin"
+      lappend skipped_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: no track crossing in the pin"
       continue
     }
     set chosen {}
@@ -248,6 +250,7 @@ foreach net [clock_trunk_nets] {
     }
     if {$chosen eq ""} {
       dict incr skipped $first_blocker
+      lappend skipped_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $first_blocker"
       continue
     }
     foreach shape [stack_shapes {*}$chosen] {
@@ -279,4 +282,7 @@ dict for {net net_stacks} $stacks {
 puts "trunk stacks: $stack_count of $pin_count pins on [dict size $stacks] nets"
 dict for {reason count} $skipped {
   puts "  skipped, $reason: $count"
+}
+foreach line $skipped_pins {
+  puts "  trunk pin without a stack: $line"
 }
