@@ -46,4 +46,22 @@ equivalence: $(EQUIV_NETLIST) build/dsr/synth.v
 	cp -r build/synth/stages $(EQUIV_DIR)/in/stages
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config $(CURDIR)/tools/eqcheck/dsr.yaml
 
+# clock gate wrapper against the frozen one
+CLOCK_GATE_LIBERTY := $(firstword $(DSR_LIBERTY))
+CLOCK_GATE_GOLDEN ?= tools/eqcheck/dsr_clock_gate_slgcp.sv
+CLOCK_GATE_RTL ?= rtl/dsr_clock_gate.sv
+CLOCK_GATE_DIR ?= build/eqcheck/clock_gate
+
+.PHONY: clock-gate-equivalence
+clock-gate-equivalence: $(CLOCK_GATE_GOLDEN) $(CLOCK_GATE_RTL)
+	rm -rf $(CLOCK_GATE_DIR)
+	mkdir -p $(CLOCK_GATE_DIR)/in
+	cp $(CLOCK_GATE_LIBERTY) $(CLOCK_GATE_DIR)/in/
+	$(GATESYN) ref --top dsr_clock_gate --lib $(CLOCK_GATE_LIBERTY) -o $(CLOCK_GATE_DIR)/in/old.v $(CLOCK_GATE_GOLDEN)
+	$(GATESYN) ref --top dsr_clock_gate --lib $(CLOCK_GATE_LIBERTY) -o $(CLOCK_GATE_DIR)/in/new.v $(CLOCK_GATE_RTL)
+	$(GATESYN) --top dsr_clock_gate --lib $(CLOCK_GATE_LIBERTY) --same-polarity -o $(CLOCK_GATE_DIR)/in/new_net.v \
+	  $(CLOCK_GATE_RTL) > $(CLOCK_GATE_DIR)/synth.log 2>&1 || { tail -n 20 $(CLOCK_GATE_DIR)/synth.log; exit 1; }
+	cd $$(realpath $(CLOCK_GATE_DIR)) && $(EQCHECK) --config $(CURDIR)/tools/eqcheck/clock_gate.yaml
+	cd $$(realpath $(CLOCK_GATE_DIR)) && $(EQCHECK) --config $(CURDIR)/tools/eqcheck/clock_gate_reverse.yaml
+
 .DEFAULT_GOAL := $(tools_default_goal)
