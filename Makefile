@@ -270,6 +270,7 @@ early: $(BUILD)/4_placed.def
 # detailed routing and extraction, the placed design's constraints, the
 # routed design's rules and the last netlist's equivalence
 ci: bench-groups
+	$(MAKE) clock-gate-equivalence
 	$(MAKE) final
 	$(MAKE) check-floorplan check-route early
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/6_final.v
@@ -285,6 +286,7 @@ signoff: all
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) check-reset-x RESET_X_NETLIST=$(CHECKS_DIR)/netlist/6_final.v || status=1; \
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/6_final.v || status=1; \
+	$(MAKE) clock-gate-equivalence || status=1; \
 	exit $$status
 
 include tools/checks.mk

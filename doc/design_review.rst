@@ -211,3 +211,42 @@ while the core waited idle between stripes.
      - A stripe starts with the transfer of its first word, and the
        newest shadow set is applied on that edge.
      - ``+test=update``, with two commits while the core waits idle.
+
+After the RTL freeze
+--------------------
+
+DR-18 changed the frozen RTL for a layout rule. It came from the rule
+report of run 14 and from the access computation in "Runs 12 to 14: own
+parasitics and held clock trunks" (section Clock-gate CLK pins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-18
+     - medium
+     - Run 14's rule report counts 108 jogs, 28.50 um of clock trunk wire
+       below Metal4, at the CLK pins of the clock gates
+       (sg13g2_slgcp_1). In no orientation that a row allows does that pin
+       hold a crossing of a Metal2 and a Metal3 track at which a Via1 pad
+       fits inside the pin, so the flow writes no via stack there and the
+       router reaches the pin below Metal4, against the trunk rule.
+     - The clock gate wrapper instantiates sg13g2_lgcp_1, the same latch
+       gate without a test input, whose CLK pin holds such a crossing in
+       every orientation. ``test_enable`` (``scan_en`` in every instance)
+       is ORed into its enable ahead of the latch. Synthesis bars the gate
+       with a test input.
+     - ``make clock-gate-equivalence``: the new wrapper is proved equal to
+       the old one in both directions, latch included, and the proof
+       fails on copies with AND in place of OR, without ``test_enable``,
+       without the latch, or with a latch open while the clock is high.
+       The twelve bench runs, coverage (454 of 454 lines, 157 of 157
+       branches) and mutants (27 of 30, 20 of 20) pass, as in the record
+       of mutant survivors. Pending for run 15: the scan-shift check on
+       the final netlist and the timing of the gate enables, which now
+       pass the OR ahead of the latch.

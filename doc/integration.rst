@@ -169,9 +169,10 @@ Test mode and scan
 ``test_mode`` and ``scan_en`` are held low in functional operation. With
 ``test_mode`` high the reset ports drive the register resets directly,
 past the synchronisers. ``scan_en`` high shifts every chain, opens every
-clock gate through its test enable and disables the SRAMs. There are
-eight chains from ``scan_in[n]`` to ``scan_out[n]``, with the registers in
-the order of the layout's chain list.
+clock gate (it is ORed into each gate's enable ahead of the latch) and
+disables the SRAMs. There are eight chains from ``scan_in[n]`` to
+``scan_out[n]``, with the registers in the order of the layout's chain
+list.
 
 =======  =========  ========  ======================
 Chain    Clock      Length    Pins

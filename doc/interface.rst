@@ -36,7 +36,7 @@ Name                Dir    Width  Clock       Meaning
 ``ring_out_valid``  out    1      ring_clk    ring frame valid
 ``ring_out_data``   out    48     ring_clk    ring frame to the next node
 ``test_mode``       in     1      static      bypasses the reset synchronizers
-``scan_en``         in     1      both        scan shift, test enable of every clock gate
+``scan_en``         in     1      both        scan shift, opens every clock gate
 ``scan_in``         in     8      see below   scan chain inputs
 ``scan_out``        out    8      see below   scan chain outputs
 ==================  =====  =====  ==========  ===========================================

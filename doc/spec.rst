@@ -309,9 +309,12 @@ Test mode
 
 With ``test_mode`` high the reset synchronisers are bypassed, so the reset
 ports drive the register resets directly, and the SRAMs are disabled while
-``scan_en`` is high. ``scan_en`` drives the test enable of every clock
-gate. There are eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``;
-chains 0 to 6 hold the core domain and chain 7 the ring domain.
+``scan_en`` is high. ``scan_en`` also opens every clock gate. Each gate is
+the kit's latch gate without a test input (sg13g2_lgcp_1), and its enable
+input takes the OR of the functional enable and ``scan_en``, so both pass
+through the latch, which is transparent while the clock is low. There are
+eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6
+hold the core domain and chain 7 the ring domain.
 
 Size
 ----
@@ -522,9 +525,9 @@ wire of full width is held 0.21 um wider on each side, which is what the
 trunk rule adds to the spacing. A trunk net that
 still ends up with wire above Metal5, where the router bridged an antenna
 on a long Metal4 run, gets an antenna diode beside each load and is
-routed again. The clock gates' CLK pins (0.305 x 0.44 um) hold no track
-crossing at which the Via1 enclosure fits, so their stacks are left to
-the router and keep a short jog.
+routed again. The clock gate is chosen for its CLK pin, which holds such a
+crossing in every orientation. The kit's gate with a test input has none
+at which the Via1 enclosure fits.
 
 RTL freeze
 ----------
@@ -532,4 +535,6 @@ RTL freeze
 The RTL is frozen at commit ``aa96af0``, with the die outline of
 2,749.92 x 1,833.30 um given under Floorplan (5,041,428 um2 as the
 sign-off measures it). From then on an RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+report, a review or a failing test, named in its commit. The clock gate
+wrapper changed after the freeze for the trunk rule (Doorframe-DSR design
+review, DR-18).

@@ -1,10 +1,14 @@
 Mutant survivors
 ================
 
-The sign-off's mutant check on the frozen RTL left five survivors (numbers
-from ``mutants/mutants.csv`` of that run). Two now fail the bench; three
-are equivalent mutants, which no test at the ports can see. The bench
-change is commit ``21cebf2``.
+The sign-off's mutant check on the RTL with the new clock gate wrapper
+(Doorframe-DSR design review, DR-18) leaves three survivors, numbered as
+in ``mutants/mutants.csv`` of that run. The draw follows the text of each
+expression, so the wrapper's new lines moved it: three of its mutants now
+lie in the wrapper, and all three are caught. Mutants 19 and 20 are the
+equivalent mutants of the earlier draw, unchanged. Mutant 10 is the change
+that the earlier draw set aside, and no test at the ports can see it in
+any mode that the specification defines. The bench is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -14,79 +18,61 @@ change is commit ``21cebf2``.
      - Change
      - Answer
      - Evidence
-   * - 18 (all)
-     - ``dsr_front_end.sv:270``: ``high_product[31]`` (green's
-       ``mix_g * G[15:8]``, bit 15) stuck at 0
-     - ``+test=front_end``: four flat stripes with one channel's (or all
-       three channels') mix and color high byte at ``0xc0`` or more
-     - Hand mutant: fails at flat stripe 101 word 0, ``69526b05e1382de7``
-       against ``29526b05e1382de7`` (cir / 2 off by 16384); seeds 1 to 4
-       all fail. Clean RTL passes. Sign-off: caught by
-       ``test=front_end``.
-   * - 100 (control)
-     - ``dsr_sync.sv:13``: ``u_cfg_cdc.u_status_request_sync.stage``
-       without reset
-     - ``+test=both_resets``: a core reset 64 to 89 ns after a ring
-       reset's release, with the status request up
-     - Hand mutant: fails with ``APPLIED 3 after a ring reset and a core
-       reset`` on seeds 1 to 8. Clean RTL passes on seeds 1 to 8.
-       Sign-off: caught by ``test=both_resets``.
+   * - 10 (all)
+     - ``dsr_sram.sv:20``: ``test_mode`` stuck at 1 in
+       ``test_mode && scan_en``, the SRAM disable of
+       ``u_line_buffer.g_buffer[5]``
+     - none: it shows only with ``scan_en`` high and ``test_mode`` low
+       (below)
+     - The bench holds both test controls low, as the functional
+       constraints do.
    * - 19 (all)
      - ``dsr_tile.sv:156``: position 7, row 8, present flag of
        ``half_flags`` stuck at 0
      - equivalent (below)
-     - Hand mutant passes all twelve runs; probe below
+     - Same mutant as 19 of the earlier draw. Probe below
    * - 20 (all)
      - ``dsr_tile.sv:165``: position 8, row 10, raw bit of the shift by
        W/2 stuck at 0
      - equivalent (below)
-     - Hand mutant passes all twelve runs; probe below
-   * - 31 (all)
-     - ``dsr_tile.sv:156``: position 8, row 5, present flag of
-       ``half_flags`` stuck at 0
-     - equivalent (below)
-     - Hand mutant passes all twelve runs; probe below
+     - Same mutant as 20 of the earlier draw. Probe below
 
-Mutant 18: large crosstalk products
------------------------------------
+The mutants in the wrapper are 4 (``gate_enable`` inverted at the gate's
+GATE pin in tile position 4, row 1), 95 (``enable`` stuck at 0 in
+``enable | test_enable`` in position 1, row 8) and 108 (the same in
+``u_regs.u_held_gate``). The first two are caught by ``ring_reset`` and
+the third by ``ring``.
 
-The front end forms ``mix * color`` from two 8 x 8 products per channel;
-``high_product`` is ``mix * color[15:8]``, whose bit 15 is set only when
-that product reaches 32768 (both factors near 0xff). The random flat
-stripes of ``front_end`` use 13-bit colors except on every seventh stripe,
-so they seldom reach it. The new stripes force one channel's mix and the
-high byte of its color to ``0xc0`` or more (``0xc0 * 0xc0 = 36864``), the
-other channels' mix to 0 to 7, and keep the flat stripes' infrared just
-around the crosstalk, so ``cir`` and the defects land in range. The
-expected words come from the bench's flat-stripe reference, which is the
-specification's formula (as in ``model/dsr_model.py``'s ``front_end``).
-A fourth stripe puts all three channels at the top, where the crosstalk
-(up to 18 bits) exceeds every infrared value.
+Mutant 10: the SRAM disable
+---------------------------
 
-Mutant 100: a core reset against the end of a ring reset
---------------------------------------------------------
+The SRAM wrapper's macro enable is ``(read || write) && !(test_mode &&
+scan_en)``, and the mutant's is ``(read || write) && !scan_en``. The
+two differ only while ``scan_en`` is high and ``test_mode`` low. Functional
+operation holds both low, shift holds both high, and a scan capture has
+``test_mode`` high, so the mutant acts as the RTL in each. With
+``scan_en`` high and ``test_mode`` low every clock gate stands open and
+every gated register loads in every cycle, and the specification gives
+no output to check there. A test that raised ``scan_en`` in functional
+operation would therefore check the RTL's own behaviour, not the
+specification, so none is written.
 
-A ring reset holds the status acknowledge low, so the core's status
-request is up when the ring side leaves reset, on the second ring edge
-after ``ring_rst_n`` is released. The new step asserts ``core_rst_n`` 64
-to 89 ns after that release, before the third edge, where the ring side's
-two-flop synchroniser first samples the request. The core reset withdraws
-the request, and no status returns while the core is in reset, so
-``APPLIED`` and ``core_configured`` must read zero (the ring reset cleared
-them) during the core reset and after its release (the core returns its
-cleared count). A first stage that did not reset held the request of
-before the release and passed it on, and the ring side captured the stale
-held status: ``APPLIED`` read 3 with the core in reset. The step runs twice
-at the end of ``both_resets`` and adds about 0.1 s.
+On the frozen RTL the same change (mutant 9 of that draw) was set aside
+by the sign-off, which sets aside a mutant that shows only when a clock
+gate's test pin rises while ``[[inserted]]`` holds that input at 0.
+``scan_en`` was then the SCE pin of every sg13g2_slgcp_1. It now enters
+the gate's enable through the OR, the sign-off no longer finds a test pin,
+and the mutant stays a survivor.
 
-Mutants 19, 20 and 31: the empty staging columns
-------------------------------------------------
+Mutants 19 and 20: the empty staging columns
+--------------------------------------------
 
 With W = 4 the tile has positions 0 to 8 (LAST): the window 0 to 5 and
 the staging columns 6 to 8. ``half_flags`` at positions 7 and 8 take the
 column input (``g_half_column``, since 7 + 2 and 8 + 2 lie beyond LAST),
-and all three mutants change a bit that these positions load only in a
-shift by W/2 (``shift_half``). That value is never used:
+and both mutants (and 31 of the earlier draw) change a bit that these
+positions load only in a shift by W/2 (``shift_half``). That value is
+never used:
 
 * ``shift_half`` needs the staging full (``staged`` = 3) and then
   ``column_ready`` is low, so no column loads in that cycle (the RTL's
@@ -111,52 +97,81 @@ shift by W/2 (``shift_half``). That value is never used:
   shifts as above.
 
 So no output, valid or not, can differ in any cycle from reset on. The
-sign-off's proof of equivalence runs on the whole tile and did not finish
-in its time, which leaves these three as survivors.
+sign-off's proof of equivalence runs on the whole tile and does not
+finish in its time, which leaves them as survivors.
 
-The argument was also checked on a probe copy of the tile, built outside
-the repository and not kept: a poison bit per position is set by what a
-shift takes from the column without a load and moved with the shifts, and
-an ``$error`` fires if a position that holds a column (0 to
-``W+1+staged``) ever holds poison. In all twelve runs, clean
-and with the three mutants on together, it never fired, while poison stood
-in the empty positions (4,609 shifts by W/2 and 93,211 poisoned
-position-cycles in ``workload`` alone), and every run passed.
+The argument was checked on a probe copy of the frozen tile, built
+outside the repository and not kept: a poison bit per position is set by
+what a shift takes from the column without a load and moved with the
+shifts, and an ``$error`` fires if a position that holds a column (0 to
+``W+1+staged``) ever holds poison. In all twelve runs, clean and with
+mutants 19, 20 and 31 on together, it never fired, while poison stood in
+the empty positions (4,609 shifts by W/2 and 93,211 poisoned
+position-cycles in ``workload`` alone), and every run passed. No RTL
+file but the clock gate wrapper has changed since the freeze, and the
+wrapper's function is proved equal to the old one, so the probe's result
+stands.
+
+Earlier draw
+------------
+
+The frozen RTL with the bench before commit ``21cebf2`` left five
+survivors. Two were answered by tests in that commit, and three were the
+equivalent mutants above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 18
+     - ``dsr_front_end.sv:270``: bit 15 of green's ``mix_g * G[15:8]``
+       stuck at 0
+     - ``front_end``: flat stripes with one channel's mix and color high
+       byte at 0xc0 or more (the hand mutant failed on seeds 1 to 4)
+   * - 100
+     - ``dsr_sync.sv:13``: the status request's first synchroniser stage
+       without reset
+     - ``both_resets``: a core reset 64 to 89 ns after a ring reset's
+       release (the hand mutant failed on seeds 1 to 8)
+   * - 19, 20, 31
+     - positions 7 and 8, bits loaded only in a shift by W/2
+     - equivalent (above)
 
 Evidence
 --------
 
-The scratch builds below ran the bench of ``tb/dsr_tb.sv`` in Verilator
-with single RTL files replaced by hand-mutated copies. They were made
-outside the repository and are not kept.
-
-===========================  ==========================================
-Scratch build                Result
-===========================  ==========================================
-``clean``                    all twelve runs pass
-``m18`` (hand mutant 18)     ``front_end`` fails, seeds 1 to 4
-``m100`` (hand mutant 100)   ``both_resets`` fails, seeds 1 to 8
-``tile`` (+m19, +m20, +m31)  each passes all twelve runs
-``tile_probe``               no poison reached a column, twelve runs
-===========================  ==========================================
-
-The hand mutant 100 keeps the first stage free of reset as the sign-off's
-mutant does (a flop that samples in every cycle, reset or not).
-
-The sign-off's function checks on the new bench
-(``signoff run signoff/dsr.toml --only design,bench,coverage,mutants``):
+``signoff run signoff/dsr.toml --only lock,design,bench,coverage,mutants
+-j 4`` on the working tree with the new wrapper:
 
 .. code-block:: text
 
+   PASS  lock         2 of 2 items passed, 0 s
    PASS  design       14 of 14 items passed, 2 s
-   PASS  coverage     3 of 3 items passed, 96 s
-   PASS  bench        16 of 16 items passed, 96 s
-   PASS  mutants      2 of 2 items passed, 438 s
-   all:     90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  coverage     3 of 3 items passed, 113 s
+   PASS  bench        16 of 16 items passed, 114 s
+   PASS  mutants      2 of 2 items passed, 445 s
+   all:     90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
    control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
-   survivors: 19, 20, 31 (the equivalent mutants above)
-   SIGNOFF PARTIAL dsr (not signed off): 4 passed
+   figures: bench_clean_cycles_per_pixel=2 bench_dirty_cycles_per_pixel=3.5074
+            bench_mix_cycles_per_pixel=2.2122 bench_cycles=63987
+   SIGNOFF PARTIAL dsr (not signed off): 5 passed
 
-Before, the same draw caught 26 of 30 (all) and 19 of 20 (control).
-``front_end`` now takes 1.3 s and ``both_resets`` 0.4 s of wall time in
-Verilator.
+Coverage reached 454 of 454 lines and 157 of 157 branches. An earlier
+run of the same groups on the same RTL gave the same draw and the same
+verdicts.
+
+==========================  ==============================  ======================
+Figure                      Frozen RTL (release 1.1)        New wrapper
+==========================  ==============================  ======================
+all                         27 of 30, 1 equivalent,         27 of 30, 1 equivalent
+                            1 set aside (9)
+control                     20 of 20, 1 equivalent          20 of 20, 1 equivalent
+survivors                   19, 20, 31                      10, 19, 20
+bench figures               2, 3.5074, 2.2122, 63987        2, 3.5074, 2.2122, 63987
+==========================  ==============================  ======================
+
+Not checked here: the bench on the synthesized and final netlists
+(``gatesim``), which needs the layout of run 15.
