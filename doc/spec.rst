@@ -512,17 +512,24 @@ Three layout rules apply on top of the kit's rules:
 The rule report of the final database gives the trunk wire length by
 layer, the padding violations and the shapes on reserved tracks.
 
-The trunk rule is met in the flow at three places. After the clock tree,
+The trunk rule is met in the flow at four places. After the clock tree,
 a trunk buffer or clock gate with a pin under a Metal4 strap is moved
 sideways until every pin keeps 1 um from the straps, because a via stack
-cannot rise under a strap. Before each detailed route, a stack of Via1 to
+cannot rise under a strap, and every trunk cell is then fixed in place
+for the rest of the flow. Before each detailed route, a stack of Via1 to
 Via3 is written over every trunk pin, on a crossing of a Metal2 and a
-Metal3 track inside the pin, and all wires are held to the design's
-tracks, so that the router meets the stacks on Metal4. The trunk nets
-are routed first, alone, and then held as special wires while the other
-nets are routed, so that no other net moves a trunk via. A held trunk
-wire of full width is held 0.21 um wider on each side, which is what the
-trunk rule adds to the spacing. A trunk net that
+Metal3 track inside the pin, 1 um from other nets' stacks on Metal4 where
+the pin allows, and all wires are held to the design's tracks, so that
+the router meets the stacks on Metal4. The trunk nets are routed first,
+alone, and then held as special wires while the other nets are routed,
+so that no other net moves a trunk via. A held trunk wire of full width
+is held 0.21 um wider on each side, which is what the trunk rule adds to
+the spacing. Where the first route of the trunks leaves a net with a jog
+below Metal4 at a stack, that net is routed again on new stacks with the
+trunks that pass within 1 um of its pins, while the other trunks are
+held at their true width. From the second such round on, the trunk cell
+at the jog is first moved along its row until its trunk pins keep 1.5 um
+from other trunks' Metal4 wires. A trunk net that
 still ends up with wire above Metal5, where the router bridged an antenna
 on a long Metal4 run, gets an antenna diode beside each load and is
 routed again. The clock gate is chosen for its CLK pin, which holds such a

@@ -260,6 +260,7 @@ foreach inst $trunk_cells {
       $inst setOrient [[lindex [lmap row [$block getRows] {
         expr {[[$row getBBox] yMin] == $candidate_y ? $row : [continue]}
       }] 0] getOrient]
+      $inst setLocation $candidate $candidate_y
     }
   } else {
     $inst setLocation $x $y

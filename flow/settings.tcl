@@ -401,13 +401,14 @@ proc mend_high_trunks {drc_report} {
   puts "trunk nets above their layers: [llength [trunks_above_layers]]"
 }
 set trunk_mend_rounds 3
+set trunk_jog_rounds 6
 
 # The detailed router moves routed trunks and their written stacks aside
 # for other nets. The trunk nets that have no wire yet are therefore
 # routed first with every other net held, and all trunks are held while
 # the rest is routed. A held net is special and carries its wire as
 # special wires, and gets its own wire back after.
-proc hold_wires {nets} {
+proc hold_wires {nets {widen 1}} {
   set held {}
   set shapes [odb::dbWireShapeItr]
   set shape [odb::dbShape]
@@ -439,7 +440,7 @@ proc hold_wires {nets} {
       # the rule adds to the spacing.
       set layer [$shape getTechLayer]
       set margin 0
-      if {$rule ne "NULL" && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"
+      if {$widen && $rule ne "NULL" && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"
           && min([$shape getDX], [$shape getDY]) >= [$layer_rule getWidth]} {
         set margin [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
       }
@@ -472,6 +473,188 @@ proc release_wires {held} {
 
 # Trunk stacks, then a detailed route of the trunk nets that had no wire
 # and one of all other nets with every trunk held.
+# Trunk nets with wire of some length below their lowest layer: the
+# router moved a via of a written stack and joined it with a jog.
+proc trunks_below_layers {} {
+  set bottom_layer [lindex [split $::clock_trunk_layers -] 0]
+  set bottom_level [[[ord::get_db_tech] findLayer $bottom_layer] getRoutingLevel]
+  set nets {}
+  foreach net [clock_trunk_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set point {}
+    set low 0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+        set point {}
+        set low [expr {[[$decoder getLayer] getRoutingLevel] < $bottom_level}]
+      } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+        set point [$wire getCoord [$decoder getJunctionValue]]
+        set low [expr {[[$decoder getLayer] getRoutingLevel] < $bottom_level}]
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set next [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {$low && [llength $point] == 2 && $point ne $next} {
+          lappend nets $net
+          set ::low_point($net) $point
+          break
+        }
+        set point $next
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set low [expr {[[$decoder getLayer] getRoutingLevel] < $bottom_level}]
+      }
+    }
+  }
+  return $nets
+}
+
+# Other trunk nets with Metal4 wire within a micron of a pin of the
+# given nets, in x, and within ten microns in y.
+proc trunks_beside {nets} {
+  set layer [[ord::get_db_tech] findLayer [lindex [split $::clock_trunk_layers -] 0]]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach_x [expr {1 * $dbu}]
+  set reach_y [expr {10 * $dbu}]
+  set boxes {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+  }
+  set found {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach other [clock_trunk_nets] {
+    if {$other in $nets || [$other getWire] eq "NULL"} {
+      continue
+    }
+    $shapes begin [$other getWire]
+    while {[$shapes next $shape] && $other ni $found} {
+      if {[$shape isVia] || [$shape getTechLayer] ne $layer} {
+        continue
+      }
+      foreach box $boxes {
+        if {[$shape xMin] < [$box xMax] + $reach_x && [$box xMin] - $reach_x < [$shape xMax]
+            && [$shape yMin] < [$box yMax] + $reach_y && [$box yMin] - $reach_y < [$shape yMax]} {
+          lappend found $other
+          break
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Moves the trunk cell whose pin lies nearest a net's wire below the
+# trunk layers along its row, until each of its trunk pins keeps 1.5 um in
+# x from Metal4 straps and from other trunk nets' Metal4 wire within 10 um
+# in y, clear of fixed cells. Returns the trunk nets on the cell's pins.
+proc move_jogged_cell {net} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set metal4 [[ord::get_db_tech] findLayer [lindex [split $::clock_trunk_layers -] 0]]
+  lassign $::low_point($net) px py
+  set best ""
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance [$iterm getInst]]
+    }
+  }
+  set inst [lindex $best 1]
+  set trunks [clock_trunk_nets]
+  set pins [lmap iterm [$inst getITerms] {expr {[$iterm getNet] in $trunks ? $iterm : [continue]}}]
+  set nets [lsort -unique [lmap iterm $pins {$iterm getNet}]]
+
+  # Metal4 shapes that the pins must keep clear of
+  lassign [$inst getLocation] x y
+  set window [list [expr {$x - 60 * $dbu}] [expr {$y - 10 * $dbu}] [expr {$x + 60 * $dbu}] [expr {$y + 14 * $dbu}]]
+  set blocks {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach other $trunks {
+    if {$other in $nets || [$other getWire] eq "NULL"} {
+      continue
+    }
+    $shapes begin [$other getWire]
+    while {[$shapes next $shape]} {
+      if {![$shape isVia] && [$shape getTechLayer] eq $metal4} {
+        lappend blocks [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  foreach special [$block getNets] {
+    if {![$special isSpecial] || $special in $trunks} {
+      continue
+    }
+    foreach swire [$special getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $metal4} {
+          lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set blocks [lmap box $blocks {
+    lassign $box x0 y0 x1 y1
+    lassign $window wx0 wy0 wx1 wy1
+    expr {$x1 < $wx0 || $x0 > $wx1 || $y1 < $wy0 || $y0 > $wy1 ? [continue] : $box}
+  }]
+  set fixed {}
+  set width [[$inst getMaster] getWidth]
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [$other isFixed] && [lindex [$other getLocation] 1] == $y} {
+      set box [$other getBBox]
+      lappend fixed [list [$box xMin] [$box xMax]]
+    }
+  }
+  set row_box ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x + $width <= [$box xMax]} {
+      set row_box $box
+    }
+  }
+  set clearance [expr {round(1.5 * $dbu)}]
+  set reach [expr {10 * $dbu}]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  for {set step 1} {$step <= 200} {incr step} {
+    foreach sign {1 -1} {
+      set dx [expr {$sign * $step * $site}]
+      set clear [expr {$row_box ne "" && $x + $dx >= [$row_box xMin] && $x + $dx + $width <= [$row_box xMax]}]
+      foreach span $fixed {
+        lassign $span x0 x1
+        if {$x + $dx < $x1 && $x0 < $x + $dx + $width} {
+          set clear 0
+        }
+      }
+      foreach iterm $pins {
+        set box [$iterm getBBox]
+        foreach block_box $blocks {
+          lassign $block_box x0 y0 x1 y1
+          if {$y0 < [$box yMax] + $reach && [$box yMin] - $reach < $y1
+              && $x0 < [$box xMax] + $dx + $clearance && [$box xMin] + $dx - $clearance < $x1} {
+            set clear 0
+          }
+        }
+      }
+      if {$clear} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + $dx}] $y
+        $inst setPlacementStatus FIRM
+        puts "  moved [$inst getName] by [expr {double($dx) / $dbu}] um"
+        return $nets
+      }
+    }
+  }
+  puts "  no place for [$inst getName]"
+  return {}
+}
+
 proc route_trunks_first {drc_report} {
   lassign [split $::signal_layers -] bottom_layer top_layer
   set trunks [clock_trunk_nets]
@@ -495,6 +678,51 @@ proc route_trunks_first {drc_report} {
     detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
     puts "trunk nets routed alone: [llength $pending], violations [detailed_route_num_drvs]"
     release_wires $held
+
+    # A trunk net whose stack the router left for a jog below Metal4 is
+    # routed again on stacks written anew, together with the trunks whose
+    # Metal4 wires pass beside its pins, and the other trunks are held at
+    # their true width: widened, they leave no room for a wire between two
+    # trunks that pass two tracks away on either side.
+    for {set round 1} {$round <= $::trunk_jog_rounds} {incr round} {
+      set jogged [trunks_below_layers]
+      puts "trunk nets with wire below their layers, round $round: [llength $jogged]"
+      if {[llength $jogged] == 0} {
+        break
+      }
+      set rerouted [concat $jogged [trunks_beside $jogged]]
+      foreach net $jogged {
+        puts "  below its layers: [$net getName]"
+      }
+
+      # From the second round on, the cell at the jog moves first.
+      if {$round > 1} {
+        remove_fillers
+        global_route -start_incremental
+        foreach net $jogged {
+          lappend rerouted {*}[move_jogged_cell $net]
+        }
+        detailed_placement
+        global_route -end_incremental
+        filler_placement $::fill_cells
+        check_placement
+        global_connect
+        set rerouted [lsort -unique $rerouted]
+      }
+      foreach net $rerouted {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      set others [lmap net [[ord::get_db_block] getNets] {
+        expr {[$net isSpecial] || $net in $rerouted ? [continue] : $net}
+      }]
+      set held [hold_wires $others 0]
+      uplevel #0 source flow/trunk_stacks.tcl
+      detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+      puts "trunk nets routed again: [llength $rerouted], violations [detailed_route_num_drvs]"
+      release_wires $held
+    }
   }
 
   set routed [lmap net $trunks {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]

@@ -3,6 +3,11 @@
 set stack_layers {Metal2 Metal3 Metal4 Via1 Via2 Via3}
 set stack_spacing {Metal2 240 Metal3 240 Metal4 420 Via1 220 Via2 220 Via3 220}
 set stack_vias {Via1_XY Via1_YY Via2_YX Via3_XY}
+
+# Where the pin allows, a stack keeps this far from other nets' stacks on
+# Metal4, so that two widened trunk wires can leave side by side.
+set stack_apart 1000
+set keep_apart 0
 set bin_size 10000
 
 # Metal2 and Metal3 under a stacked via fall short of the minimum area,
@@ -106,18 +111,17 @@ foreach inst [$block getInsts] {
 # count.
 proc blocker {layer x0 y0 x1 y1 net} {
   set space [dict get $::stack_spacing $layer]
-  set x0 [expr {$x0 - $space}]
-  set y0 [expr {$y0 - $space}]
-  set x1 [expr {$x1 + $space}]
-  set y1 [expr {$y1 + $space}]
-  for {set bx [expr {$x0 / $::bin_size}]} {$bx <= $x1 / $::bin_size} {incr bx} {
-    for {set by [expr {$y0 / $::bin_size}]} {$by <= $y1 / $::bin_size} {incr by} {
+  set apart [expr {$::keep_apart && $layer eq "Metal4" ? $::stack_apart : $space}]
+  set reach [expr {max($space, $apart)}]
+  for {set bx [expr {($x0 - $reach) / $::bin_size}]} {$bx <= ($x1 + $reach) / $::bin_size} {incr bx} {
+    for {set by [expr {($y0 - $reach) / $::bin_size}]} {$by <= ($y1 + $reach) / $::bin_size} {incr by} {
       if {![info exists ::obstacles($layer,$bx,$by)]} {
         continue
       }
       foreach obstacle $::obstacles($layer,$bx,$by) {
         lassign $obstacle ox0 oy0 ox1 oy1 owner
-        if {$owner ne $net && $x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+        set gap [expr {$owner in {strap obstruction macro} ? $space : $apart}]
+        if {$owner ne $net && $x0 - $gap < $ox1 && $ox0 < $x1 + $gap && $y0 - $gap < $oy1 && $oy0 < $y1 + $gap} {
           return $owner
         }
       }
@@ -191,6 +195,11 @@ foreach net [clock_trunk_nets] {
       lappend iterms $iterm
     }
   }
+  if {[$net isSpecial]} {
+    dict incr skipped "net held" [llength $iterms]
+    incr pin_count [llength $iterms]
+    continue
+  }
   if {[$net getWire] ne "NULL"} {
     dict incr skipped "net already routed" [llength $iterms]
     incr pin_count [llength $iterms]
@@ -217,26 +226,31 @@ foreach net [clock_trunk_nets] {
       continue
     }
     set chosen {}
-    set first_blocker ""
-    foreach point $points {
-      lassign $point distance x y via1
-      foreach metal2_patch $metal2_patches {
-        foreach metal3_patch $metal3_patches {
-          set found ""
-          foreach shape [stack_shapes $x $y $via1 $metal2_patch $metal3_patch] {
-            set found [blocker {*}$shape $net]
-            if {$found ne ""} {
-              if {$first_blocker eq ""} {
-                if {$found ni {strap obstruction macro}} {
-                  set found "stack of another net"
+    foreach ::keep_apart {1 0} {
+      set first_blocker ""
+      foreach point $points {
+        lassign $point distance x y via1
+        foreach metal2_patch $metal2_patches {
+          foreach metal3_patch $metal3_patches {
+            set found ""
+            foreach shape [stack_shapes $x $y $via1 $metal2_patch $metal3_patch] {
+              set found [blocker {*}$shape $net]
+              if {$found ne ""} {
+                if {$first_blocker eq ""} {
+                  if {$found ni {strap obstruction macro}} {
+                    set found "stack of another net"
+                  }
+                  set first_blocker "$found on [lindex $shape 0]"
                 }
-                set first_blocker "$found on [lindex $shape 0]"
+                break
               }
+            }
+            if {$found eq ""} {
+              set chosen [list $x $y $via1 $metal2_patch $metal3_patch]
               break
             }
           }
-          if {$found eq ""} {
-            set chosen [list $x $y $via1 $metal2_patch $metal3_patch]
+          if {$chosen ne ""} {
             break
           }
         }
