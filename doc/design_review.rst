@@ -247,6 +247,9 @@ parasitics and held clock trunks" (section Clock-gate CLK pins).
        without the latch, or with a latch open while the clock is high.
        The twelve bench runs, coverage (454 of 454 lines, 157 of 157
        branches) and mutants (27 of 30, 20 of 20) pass, as in the record
-       of mutant survivors. Pending for run 15: the scan-shift check on
-       the final netlist and the timing of the gate enables, which now
-       pass the OR ahead of the latch.
+       of mutant survivors. On run 16's final netlist the scan-shift
+       check passes (8 chains). The gate enables, which now pass the OR
+       ahead of the latch, keep +0.503 ns of setup at the slow corner
+       and +0.329 ns of hold at the fast one (run 14: +0.717 and
+       +0.290 ns). The rule report of run 16 counts no trunk wire below
+       Metal4 (Runs, runs 15 and 16).

@@ -128,6 +128,31 @@ The target ran on run 14's final layout (3 min 48 s) with
    tm2_spaced.gds         TM2.bR violations (space < 5.0 um, run > 50 um)           0          0  control
    seen failing: PASS
 
+Run 16
+------
+
+The target ran on run 16's final layout (1 min 53 s) with no open row
+(``make seen-failing``). Every rule passes on the unchanged layout, and
+the trunk copy now fails from zero:
+
+.. code-block:: text
+
+   layout                 rule                                              unchanged       copy  verdict
+   unchanged              trunk wire below Metal4 (um)                              0             pass
+   unchanged              trunk wire above Metal5 (um)                              0             pass
+   unchanged              unrouted trunk nets                                       0             pass
+   unchanged              padding violations                                        0             pass
+   unchanged              shapes on reserved tracks                                 0             pass
+   unchanged              unreadable inputs                                         0             pass
+   unchanged              TM2.bR violations (space < 5.0 um, run > 50 um)           0             pass
+   trunk_metal3.def       trunk wire below Metal4 (um)                              0          5  seen failing
+   trunk_topmetal1.def    trunk wire above Metal5 (um)                              0          5  seen failing
+   padding.def            padding violations                                        0          1  seen failing
+   reserved_track.def     shapes on reserved tracks                                 0          1  seen failing
+   tm2_close.gds          TM2.bR violations (space < 5.0 um, run > 50 um)           0          1  seen failing
+   tm2_spaced.gds         TM2.bR violations (space < 5.0 um, run > 50 um)           0          0  control
+   seen failing: PASS
+
 Limits
 ------
 

@@ -35,12 +35,18 @@ side 30 %     Global route congestion     global route    -2.110    -7.48     -0
 13            Runs 12 to 14               final           0.363     0         0.123     62        0      66 %
 14            Runs 12 to 14               final           0.119     0         0.097     51        0      65 %
 14, sign-off  Whole sign-off of run 14    sign-off        0.480     0         0.118     --        --     65 %
+15            Runs 15 and 16              final           0.170     0         0.125     0         0      66 %
+15, slack     Runs 15 and 16              sign-off slack  0.553     0         0.140     --        --     66 %
+16            Runs 15 and 16              final           0.196     0         0.124     0         0      66 %
 ============  ==========================  ==============  ========  ========  ========  ========  =====  ======
 
 The trial's slack is that of cells alone, without wires. The sign-off row
 gives the command's own figures, over both modes and three corners. A dash in the
 overflow column is a run whose figure was not kept. Every final run had
 no antenna violation by the router's check.
+
+From run 15 on, the clock gates are ``sg13g2_lgcp_1`` with the scan
+enable ORed into the enable (DR-18 of the design review).
 
 From run 12 on, the flow's timing uses its own parasitics and the kit's
 cell library, which reads setup up to 0.23 ns slower than the older
