@@ -3,16 +3,16 @@ dsr,bench_clean_cycles_per_pixel,2
 dsr,bench_cycles,63987
 dsr,bench_dirty_cycles_per_pixel,3.5074
 dsr,bench_mix_cycles_per_pixel,2.2122
-dsr,cell_area_um2,1.76296e+06
+dsr,cell_area_um2,1.78344e+06
 dsr,core_area_um2,5.00311e+06
 dsr,die_area_um2,5.04143e+06
 dsr,excepted_endpoints,1754
 dsr,exceptions,12
-dsr,hold_slack_ns,0.117971
+dsr,hold_slack_ns,0.139172
 dsr,max_delays_ns,47.8125
 dsr,period_ns,7.8125
-dsr,power_mw,128.109
-dsr,setup_slack_ns,0.479619
-dsr,synth_cells,95794
-dsr,timed_endpoints,41444
-dsr,wire_length_um,8.66074e+06
+dsr,power_mw,128.039
+dsr,setup_slack_ns,0.569178
+dsr,synth_cells,95944
+dsr,timed_endpoints,41361
+dsr,wire_length_um,8.49379e+06
