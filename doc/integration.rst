@@ -9,8 +9,8 @@ chip needs for that. Ports, registers and transfer rules are defined in
 the Doorframe-DSR interface document, and the block's function in the
 Doorframe-DSR specification.
 
-Every figure below is from run 14, the layout of release 1.1, and its
-whole sign-off (Runs, runs 12 to 14 and the sign-off of run 14). The views are rebuilt
+Every figure below is from run 16, the layout of release 1.2, and its
+whole sign-off (Runs, runs 15 and 16 and the sign-off of run 16). The views are rebuilt
 from a later layout with ``make handoff``, and the figures then change
 with it.
 
@@ -41,18 +41,18 @@ File                    Committed   Contents
 ======================  ==========  ===================================================
 
 ``make handoff-sums`` prints the size and SHA-256 sum of each view that is
-not committed, for the release notes. Those of run 14, which repeat on
+not committed, for the release notes. Those of run 16, which repeat on
 every clean build:
 
 .. code-block:: text
 
    file                   bytes  sha256
-   dsr.gds          177,809,614  9d3221dc60792205f4aee6b55f81344f258ce4d9af51fe169e1c706d4f85aadf
-   dsr.v             29,606,873  83379669f7bce0bc9785f8eac23cd24129cb59aca48aa4928663278af615b3a0
-   dsr_pg.v          33,493,795  50e0dd882482547b5c068da9d507ad2dd2d8f0087a853c6fc4c6800e8914d10c
-   dsr_slow.spef    244,617,595  53e61ab44c14e90feaeddc55b2247ac639ff8c0c848cf3602aef82d3ed70294e
-   dsr_typ.spef     244,617,457  68333b5a5d919b8295ca47dd3ebfcadc19aa856d25ab85aab9a13606144475a9
-   dsr_fast.spef    244,617,595  0bd0cfb832c929ba3f6501239ef47dcc784f661929996d7a88aa4e4061eca817
+   dsr.gds          166,502,208  e164a82057e82018845064e68730fedcd834d9cc1d4dd7f25cbee8859b49c7ad
+   dsr.v             29,713,423  91f2cb2d6309653e2c8f4ffe756de825e71bd40a71b16080a4dbe358c65f12aa
+   dsr_pg.v          33,631,365  23570529efbd7045cfa9ac55b7296fa61e66c77d37bc6a11f4ed0a60047e2c3e
+   dsr_slow.spef    229,880,539  8cd18c8c24e2ae061398e2643c757b923d9a5d92e9aba2c53c6c5763cd78ff41
+   dsr_typ.spef     229,880,539  7bd2883fd9bc268224b48e3c586f6646f71fd03be77b38a682dc34a72aec5837
+   dsr_fast.spef    229,880,539  5292ea05df7e9c4f236f6c3d901f18573bde436ba14e080ac9a8cebc829fbb4e
 
 Outline and keep-out
 --------------------
@@ -131,19 +131,19 @@ Clocks
 
 ``core_clk`` runs at 128 MHz in functional operation and ``ring_clk`` at
 25 MHz. In scan shift both run at 25 MHz. The two clocks are asynchronous.
-The figures below are the sign-off's clock check of run 14, with the mean
+The figures below are the sign-off's clock check of run 16, with the mean
 insertion delay of the registers that sit on port paths and the spread
 around it.
 
 ==========  ================  ==================  ===============
 Clock       Corner            Mean insertion      Skew at ports
 ==========  ================  ==================  ===============
-core_clk    slow_1p08V_125C   1.911 ns            0.102 ns
-core_clk    typ_1p20V_25C     1.219 ns            0.069 ns
-core_clk    fast_1p32V_m40C   0.824 ns            0.044 ns
-ring_clk    slow_1p08V_125C   0.905 ns            0.016 ns
-ring_clk    typ_1p20V_25C     0.583 ns            0.010 ns
-ring_clk    fast_1p32V_m40C   0.400 ns            0.009 ns
+core_clk    slow_1p08V_125C   1.935 ns            0.086 ns
+core_clk    typ_1p20V_25C     1.265 ns            0.073 ns
+core_clk    fast_1p32V_m40C   0.881 ns            0.056 ns
+ring_clk    slow_1p08V_125C   0.947 ns            0.011 ns
+ring_clk    typ_1p20V_25C     0.606 ns            0.007 ns
+ring_clk    fast_1p32V_m40C   0.413 ns            0.008 ns
 ==========  ================  ==================  ===============
 
 Each Liberty view gives the whole tree's shortest and longest insertion
@@ -247,7 +247,7 @@ Each Liberty view is one cell, ``dsr``, written from the final layout with
 its extracted parasitics at that corner, one corner a session. Setup and
 hold constraints at the input pins include the block's 5 % on-chip
 variation derates. Clock-to-output delays do not, so the chip's own cell
-derate applies to them once. At run 14 the derates add 29 to 191 ps to a
+derate applies to them once. At run 16 the derates add 31 to 152 ps to a
 clock-to-output path, depending on corner and port. The model's load axis
 counts the output pin's own capacitance. The block's exceptions that name
 ``-to`` or ``-through`` are left out of the model, which can make the
@@ -262,8 +262,8 @@ transition and every output's load within that limit, which an
 sg13g2_buf_4 driver and the 10 fF load of the constraints meet by far.
 
 The project's Liberty check compares every port arc of each view with the
-timer on the same database at the same corner, and allows 5 ps. At run 14
-every view lies within 2.8 ps of the timer (setup within 2.1 ps, clock to
+timer on the same database at the same corner, and allows 5 ps. At run 16
+every view lies within 2.8 ps of the timer (setup within 1.4 ps, clock to
 output within 2.8 ps, hold within 0.01 ps).
 
 Left to the chip
@@ -278,9 +278,9 @@ Left to the chip
 * Driving every input with a cell no weaker than sg13g2_buf_4, and the
   clock and reset sequences above.
 
-The block's rule report (``rule_report.txt``) fails on 51.60 um of clock
-trunk wire below Metal4 at run 14, in short jogs at trunk pins, which
-stands as an open item of the block and does not concern the chip.
+The block's rule report (``rule_report.txt``) passes at run 16: every
+clock trunk lies on Metal4 and Metal5, and the padding and the reserved
+Metal5 groups are clear.
 
 Rebuilding the views
 --------------------

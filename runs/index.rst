@@ -38,6 +38,7 @@ side 30 %     Global route congestion     global route    -2.110    -7.48     -0
 15            Runs 15 and 16              final           0.170     0         0.125     0         0      66 %
 15, slack     Runs 15 and 16              sign-off slack  0.553     0         0.140     --        --     66 %
 16            Runs 15 and 16              final           0.196     0         0.124     0         0      66 %
+16, sign-off  Whole sign-off of run 16    sign-off        0.569     0         0.139     --        --     66 %
 ============  ==========================  ==============  ========  ========  ========  ========  =====  ======
 
 The trial's slack is that of cells alone, without wires. The sign-off row
@@ -52,14 +53,14 @@ From run 12 on, the flow's timing uses its own parasitics and the kit's
 cell library, which reads setup up to 0.23 ns slower than the older
 revision that the sign-off reads (the parasitics correlation record).
 
-``runs/signoff.csv`` holds the figures of the whole sign-off of run 14.
+``runs/signoff.csv`` holds the figures of the whole sign-off of run 16.
 The sign-off command wrote it (``--record``), and its record check
 compares later runs with it. The mutants that survived that run are
 treated in the record of mutant survivors.
 
 The project's own layout checks, the rule report and the TopMetal2
-check, were seen failing on copies of the final layouts of runs 10, 11
-and 14 with one defect each, as the record of the own layout checks seen
+check, were seen failing on copies of the final layouts of runs 10, 11,
+14 and 16 with one defect each, as the record of the own layout checks seen
 failing gives.
 
 The hand-off views were first built from run 10's final database and
@@ -68,3 +69,5 @@ release 1.0 come from run 11, and their checks are in the record of run
 11's sign-off. Those of release 1.1 come from run 14, written with the
 transition limit that the record of the hand-off Liberty check of run 11
 explains, and their checks are in the record of run 14's sign-off.
+Those of release 1.2 come from run 16, and their checks are in the
+record of run 16's sign-off.
