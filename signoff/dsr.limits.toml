@@ -67,3 +67,8 @@ max = 3.92
 figure = "die_area_um2"
 min = 5041400
 max = 5041460
+
+# power on the bench workload at the typical corner, from 128.0 mW at release 1.2
+[[goal]]
+figure = "power_mw"
+max = 108.0
