@@ -270,6 +270,7 @@ early: $(BUILD)/4_placed.def
 # detailed routing and extraction, the placed design's constraints, the
 # routed design's rules and the last netlist's equivalence
 ci: bench-groups
+	$(MAKE) check-line-buffer check-line-buffer-seen-failing
 	$(MAKE) clock-gate-equivalence
 	$(MAKE) final
 	$(MAKE) check-floorplan check-route early
@@ -287,9 +288,11 @@ signoff: all
 	$(MAKE) check-reset-x RESET_X_NETLIST=$(CHECKS_DIR)/netlist/6_final.v || status=1; \
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) clock-gate-equivalence || status=1; \
+	$(MAKE) check-line-buffer check-line-buffer-seen-failing || status=1; \
 	exit $$status
 
 include tools/checks.mk
+include tools/line_buffer.mk
 
 # The project's own layout checks are run on copies of the final layout
 # with one defect each, and on the layout itself. The target fails when a

@@ -253,3 +253,72 @@ parasitics and held clock trunks" (section Clock-gate CLK pins).
        and +0.329 ns of hold at the fast one (run 14: +0.717 and
        +0.290 ns). The rule report of run 16 counts no trunk wire below
        Metal4 (Runs, runs 15 and 16).
+
+Release 1.3
+-----------
+
+DR-19 and DR-20 were found when the line buffer's ring of macros was
+planned for release 1.3. DR-21 is the RTL change after freeze that
+carries them out. Its reason is the power breakdown of run 16 (Runs,
+power breakdown of run 16), in which the ten SRAMs draw 51.2 of the
+128.0 mW and every column rewrites all ten of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-19
+     - high
+     - With one ring of ten macros, any macro can hold any window row, so
+       all 640 read bits would meet in one rotation at the tile's centre
+       and fan back out to rows 1 to 10. That is about 576 wires east to
+       west on the west side and 640 on the east, some 220 to 240 um of
+       the tile's height at the adjusted capacity, in the tile's east-west
+       traffic that is already its remaining congestion.
+     - Two rings of five macros, one per stack. The west ring holds
+       window rows 1 to 5 and takes the live row, the east ring holds rows
+       6 to 10 and takes window row 5. Each rotation stays at its stack,
+       and one 64-bit link crosses the tile, as in release 1.2.
+     - ``make check-line-buffer``, over stripes of 11 to 17 rows so that
+       both pointers wrap. The tile region's density and the first global
+       route of run 17 against run 16, and its power check (Runs, run 17).
+   * - DR-20
+     - medium
+     - Run 14's worst sign-off path ran from macro 8's read register into
+       the column load's luma (+0.480 ns at sign-off, +0.119 ns in the
+       flow). Three multiplexer levels of a rotation, about 0.3 ns each at
+       the slow corner, and the wire to it in the same cycle would leave
+       that path near -0.8 ns.
+     - A column register after the rotation, with the padding and row-end
+       flags. The column stream's latency grows by one cycle.
+     - The twelve bench runs with the longer latency, the line buffer
+       testbench's latency check, and the flow and sign-off timing of the
+       read-register paths of run 17 (Runs, run 17).
+   * - DR-21
+     - medium
+     - Every column wrote all ten macros, macro k with what macro k-1
+       returned, so each write slot cost ten macro writes of about 80 pJ.
+       In the first layout of the two-ring RTL, the east ring's write data
+       came from the west read registers through the rotation, and missed
+       setup at the east macros' A_DIN by 1.63 ns at global route, since
+       that path crossed the whole die in the cycle after the read
+       registers load.
+     - The two rings of DR-19 with a pointer each. A write slot enables
+       and writes only the two macros of its row, each ring's write data
+       is one bus to its five macros, and the east ring's is window row 5
+       of the column register. A write with no read beside it waits until
+       its column has reached the column register, so a width-1 row takes
+       four cycles instead of three.
+     - The twelve bench runs of the locked testbench, unchanged. ``make
+       check-line-buffer``: the columns against the testbench's own row
+       map, and assertions that each write slot writes exactly the two
+       macros of its row and that no macro is enabled outside its slots.
+       ``make check-line-buffer-seen-failing``: the testbench fails on 13
+       bad copies of the RTL, among them pointers that step a row late.
+       Coverage 497 of 497 lines and 167 of 167 branches, mutants 27 of 30
+       and 20 of 20. The power check of run 17 (Runs, run 17).

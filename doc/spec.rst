@@ -77,26 +77,53 @@ for the average and the comparison; only the line-buffer word carries
 Line buffer and window rows
 ---------------------------
 
-Each SRAM holds one stripe row at addresses 0 to width-1. While row y is
-being written, macro k (0 to 9) holds row y-1-k. A column of the window at
-x consists of eleven pixels: window row 0 is the live pixel (y, x) from the
-front end, and window row k (1 to 10) is pixel (y-k, x) read from macro
-k-1. Window row 5 is the center row.
+Each SRAM holds one stripe row at addresses 0 to width-1. A column of the
+window at x consists of eleven pixels: window row 0 is the live pixel
+(y, x) from the front end, and window row k (1 to 10) is pixel (y-k, x).
+Window row 5 is the center row.
+
+The ten macros form two rings of five, one per stack. The west ring
+(macros 0 to 4) holds window rows 1 to 5 and takes the live row; the east
+ring (macros 5 to 9) holds window rows 6 to 10 and takes window row 5. Each
+ring has a pointer, pw for the west ring and pe for the east ring (0 to 4).
+While row y is processed:
+
+- macro pw holds row y at the columns already written and row y-5 at the
+  others, and macro (pw + k) mod 5 holds row y-k for k = 1 to 4. Window
+  row k (1 to 5) is read from macro (pw + k) mod 5.
+- macro 5 + pe holds row y-5 at the columns already written and row y-10
+  at the others, and macro 5 + (pe + k) mod 5 holds row y-5-k. Window row
+  5 + k (1 to 5) is read from macro 5 + (pe + k) mod 5.
+
+When a row's read sequence ends, each pointer steps to (p + 4) mod 5, so
+each ring's oldest macro takes the next row. Both pointers are 0 after a
+core reset and from each stripe start on, which comes after the previous
+stripe's last write. The two pointers step and clear together, so they
+always hold the same value; each is a register of its own so that each
+stack's rotation and write enables are driven from its side.
 
 The line buffer processes rows y = 0 to height+4. Rows height to height+4
 are the five flush rows, during which no input is accepted and the live
 pixel is padding. A window pixel (y-k, x) is padding when y-k < 0 or
 y-k >= height.
 
-A column takes a read slot, in which all ten macros are read at x, and a
-write slot. The SRAM returns its data at the edge on which the write slot
-samples its inputs, so the write slot after the read of column x rewrites
-column x-1: macro k with what macro k-1 returned for x-1, and macro 0 with
-the live pixel of x-1. The write of a row's last column shares the slot
-after the read of the next row's column 0, so a row of width w takes 2w
-cycles when nothing stalls. A row of width 1 takes three cycles, because its
-only column must be written before the next row reads it. The last flush row's last column gets a write
-slot of its own.
+A column takes a read slot, in which all ten macros are enabled and read
+at x, and a write slot. The SRAM returns its data at the edge on which the
+write slot samples its inputs, so the write slot after the read of column
+x writes column x-1 into two macros: macro pw with the live pixel of x-1,
+and macro 5 + pe with window row 5 of x-1 from the column register (see
+Column stream). Only these two macros have A_MEN and A_WEN high in a
+write slot, and the other eight are disabled. Each ring's write data is
+one 64-bit bus to its five macros, which changes only when the live pixel
+register or the column register loads.
+
+A write keeps the pointers of the row it belongs to. The write of a row's
+last column shares the slot after the read of the next row's column 0 and
+writes the old row's macros, while the read in between already uses the
+next row's pointers. A row of width w therefore takes 2w cycles when
+nothing stalls. A write that has no read after it, the last flush row's
+last column and each column of a width-1 row, waits until its column has
+reached the column register, so a row of width 1 takes four cycles.
 
 Column stream
 -------------
@@ -108,6 +135,17 @@ last flush row, which is followed by W + W/2 + 1 padding columns. Every pixel of
 padding column is padding. The tile therefore starts each stripe from the
 state that reset leaves (all padding) and never holds two rows' columns as
 neighbours.
+
+Each column passes two registers in the line buffer: the read registers
+at the macro pins, which take the macros' data in the order of the
+macros (with the live pixel register beside them), then the column
+register, which takes the eleven words in
+window-row order. Between them, each stack's five words are rotated by its
+pointer, in stages of one, two and four words modulo 5, with the pointers
+of the column's own row; the padding and row-end flags go along by window
+row. The column register adds one cycle to the stream's latency; each
+register takes a new column every two cycles, so the stream's
+throughput is that of the macros' slots.
 
 For each pixel of a column the column load computes its luma:
 
