@@ -380,6 +380,11 @@ total                                       94,604
 About 17,000 of these cells are buffers and inverters, and 9,652 are
 registers. Scan, the clock tree and repair add about 15 % after layout.
 
+The two-ring line buffer of release 1.3 takes the line buffer from 1,671
+cells in release 1.2's synthesis to 5,274 (the rotations and the column
+register), and the whole block from 95,954 to 99,614 cells, 10,320 of
+them registers.
+
 Clocks and constraints
 ----------------------
 

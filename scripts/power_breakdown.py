@@ -23,7 +23,7 @@ FLOW_CELLS = [
     (r"rebuffer|fanout|load_slew|max_", "timing and slew repair buffers"),
     (r"remap", "logic rebuilt by timing repair"),
     (r"hold", "hold buffers"),
-    (r"input|output", "port buffers"),
+    (r"input|output|\w+_port[0-9]+$", "port buffers"),
     (r"ANTENNA|FILLER", "antenna and filler cells"),
     (r"_[0-9]+_", "top-level glue logic"),
 ]
