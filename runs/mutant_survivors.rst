@@ -175,3 +175,36 @@ bench figures               2, 3.5074, 2.2122, 63987        2, 3.5074, 2.2122, 6
 
 Not checked here: the bench on the synthesized and final netlists
 (``gatesim``), which needs the layout of run 15.
+
+The two-ring line buffer
+------------------------
+
+On the RTL of DR-21 (two rings of SRAMs and a column register), ``signoff
+run signoff/dsr.toml --only lock,design,bench,coverage,mutants`` with a
+folder of its own gave the same three survivors, 10, 19 and 20, with the
+same changes as above, so the answers above stand. The line buffer's own
+mutants of that draw are all caught or proved equivalent:
+
+======  ========================================================  ==========
+Mutant  Change                                                    Verdict
+======  ========================================================  ==========
+6       ``move`` stuck at 0                                       caught
+28      ``read_last_row`` inverted in the ``reading`` update      caught
+92      bit 0 of ``read_x`` at a stripe start inverted            caught
+101     ``row_end`` inverted as the condition of the row update   caught
+105     ``held_full`` stuck at 0 in ``capture``                   caught
+109     ``output_row_end`` never reset                            equivalent
+======  ========================================================  ==========
+
+==========================  ======================
+Figure                      Two-ring line buffer
+==========================  ======================
+all                         27 of 30, 1 equivalent
+control                     20 of 20, 1 equivalent
+survivors                   10, 19, 20
+coverage                    497 of 497 lines, 167 of 167 branches
+bench figures               2, 3.5063, 2.2122, 63990
+==========================  ======================
+
+The line buffer's own testbench (``make check-line-buffer``) does not
+count here, because the sign-off takes only benches of the top.

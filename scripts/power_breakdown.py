@@ -2,6 +2,7 @@
 """Power of a sign-off power run by group, by unit and at the SRAM pins.
 
 usage: power_breakdown.py OUT_DIR [LABEL]
+       power_breakdown.py --compare BEFORE_DIR AFTER_DIR BEFORE_LABEL AFTER_LABEL
 
 OUT_DIR is the --out folder of `signoff run ... --only power` (or of a
 whole run). The tables are printed as reStructuredText.
@@ -113,7 +114,34 @@ def table(header, rows):
     return "\n".join(lines)
 
 
+def compare(before_dir, after_dir, before_label, after_label):
+    runs = []
+    for out_dir in (before_dir, after_dir):
+        figures = read_figures(out_dir)
+        power, count = read_units(out_dir)
+        runs.append((figures, power, count))
+    header = ["", f"{before_label} (mW)", f"{after_label} (mW)", "change (mW)"]
+    rows = []
+    for group in GROUPS + ["total"]:
+        key = "power_mw" if group == "total" else f"{group}_power_mw"
+        before, after = runs[0][0][key], runs[1][0][key]
+        rows.append([group, f"{before:.2f}", f"{after:.2f}", f"{after - before:+.2f}"])
+    print(table(["group"] + header[1:], rows))
+    print()
+    units = sorted(set(runs[0][1]) | set(runs[1][1]), key=lambda unit: -runs[0][1].get(unit, 0.0))
+    rows = []
+    for unit in units:
+        before, after = runs[0][1].get(unit, 0.0), runs[1][1].get(unit, 0.0)
+        rows.append([unit, f"{before:.2f}", f"{after:.2f}", f"{after - before:+.2f}"])
+    print(table(["unit"] + header[1:], rows))
+    print()
+    print("power breakdown: done")
+
+
 def main():
+    if len(sys.argv) == 6 and sys.argv[1] == "--compare":
+        compare(Path(sys.argv[2]), Path(sys.argv[3]), sys.argv[4], sys.argv[5])
+        return
     if len(sys.argv) not in (2, 3):
         fail("usage: power_breakdown.py OUT_DIR [LABEL]")
     out_dir = Path(sys.argv[1])
