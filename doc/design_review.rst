@@ -6,7 +6,8 @@ started, by working concrete cases through it. Each finding below led to
 the change stated in the plan and the specification, and each has a test or
 run that covers it. Bench runs are named by their ``+test`` argument, and
 cases are the files of the same name in ``tests/cases``. Flow and
-sign-off figures are those of run 14 (``runs/index.rst``).
+sign-off figures are those of the run that each row names, and the
+current layout is run 17, release 1.3 (``runs/index.rst``).
 
 Findings
 --------
@@ -118,7 +119,10 @@ Findings
        keeps its early arrival.
      - Hold slack at the slow and fast corners in the final timing of
        run 14 (+0.353 and +0.097 ns) and in sign-off timing (passed on
-       run 14).
+       run 14). With the two rings' write buses of run 17, hold into the
+       SRAMs keeps +0.599 and +0.221 ns on the west ring's ``A_DIN``,
+       +0.660 and +0.264 ns on the east ring's, and +0.842 and +0.251 ns
+       on the enables and address, at slow and fast (Runs, run 17).
    * - DR-10
      - high
      - After a core reset alone, a stripe started on the core's reset

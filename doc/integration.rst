@@ -9,8 +9,8 @@ chip needs for that. Ports, registers and transfer rules are defined in
 the Doorframe-DSR interface document, and the block's function in the
 Doorframe-DSR specification.
 
-Every figure below is from run 16, the layout of release 1.2, and its
-whole sign-off (Runs, runs 15 and 16 and the sign-off of run 16). The views are rebuilt
+Every figure below is from run 17, the layout of release 1.3, and its
+whole sign-off (Runs, run 17 and the sign-off of run 17). The views are rebuilt
 from a later layout with ``make handoff``, and the figures then change
 with it.
 
@@ -41,18 +41,18 @@ File                    Committed   Contents
 ======================  ==========  ===================================================
 
 ``make handoff-sums`` prints the size and SHA-256 sum of each view that is
-not committed, for the release notes. Those of run 16, which repeat on
+not committed, for the release notes. Those of run 17, which repeat on
 every clean build:
 
 .. code-block:: text
 
    file                   bytes  sha256
-   dsr.gds          166,502,208  e164a82057e82018845064e68730fedcd834d9cc1d4dd7f25cbee8859b49c7ad
-   dsr.v             29,713,423  91f2cb2d6309653e2c8f4ffe756de825e71bd40a71b16080a4dbe358c65f12aa
-   dsr_pg.v          33,631,365  23570529efbd7045cfa9ac55b7296fa61e66c77d37bc6a11f4ed0a60047e2c3e
-   dsr_slow.spef    229,880,539  8cd18c8c24e2ae061398e2643c757b923d9a5d92e9aba2c53c6c5763cd78ff41
-   dsr_typ.spef     229,880,539  7bd2883fd9bc268224b48e3c586f6646f71fd03be77b38a682dc34a72aec5837
-   dsr_fast.spef    229,880,539  5292ea05df7e9c4f236f6c3d901f18573bde436ba14e080ac9a8cebc829fbb4e
+   dsr.gds          179,720,916  b9c4c7b65d55d4a4d7afd3ba3172a5a3728c4e221b217f016f5d13a24c5b4ec1
+   dsr.v             30,293,410  b585b855567cbb8a64e2581f4726c3caf9044a5aca6da5a99d977deb1de6f4d5
+   dsr_pg.v          34,047,792  b7f06caebda0c59b417a26855cfbffc44578ed7434e2ea2b1583bc246310b0bf
+   dsr_slow.spef    246,778,603  d665e469b89d88769783141779b1dd804ee2c59eb8e6ffbb55d11455a8c0dcc3
+   dsr_typ.spef     246,778,600  ad4633ed2eb3b04fac0d5e379d4b00cfec8fcbcb1489875a4458e22a06453b89
+   dsr_fast.spef    246,778,603  93ff66f6249e565e67005ac4801f9d779aaef0db6321c976d8356755c46d55b3
 
 Outline and keep-out
 --------------------
@@ -108,10 +108,11 @@ line wider than 5.0 um where the two run side by side for more than
 check on a merged GDS.
 
 The block's share of the static IR drop is the drop inside the block,
-limited to 3 % on each rail. Sign-off read 1.04 mV on ``VDD`` and on
-``VSS`` (0.09 %) at 128.1 mW, the power of the bench's
-workload at 128 MHz, with an ideal source at each of the 28 TopMetal1
-straps of a rail. The drop of the chip's grid up to the straps comes on
+limited to 3 % on each rail. Sign-off read 1.06 mV on ``VDD`` (0.09 %)
+and 1.24 mV on ``VSS`` (0.10 %) at 99.5 mW, the power of the bench's
+workload at 128 MHz and the typical corner, with an ideal source at each
+of the 28 TopMetal1 straps of a rail. The chip's power budget takes the
+block at 99.5 mW on that workload (128.0 mW up to release 1.2). The drop of the chip's grid up to the straps comes on
 top of it.
 
 Reserved Metal5 groups
@@ -131,19 +132,19 @@ Clocks
 
 ``core_clk`` runs at 128 MHz in functional operation and ``ring_clk`` at
 25 MHz. In scan shift both run at 25 MHz. The two clocks are asynchronous.
-The figures below are the sign-off's clock check of run 16, with the mean
+The figures below are the sign-off's clock check of run 17, with the mean
 insertion delay of the registers that sit on port paths and the spread
 around it.
 
 ==========  ================  ==================  ===============
 Clock       Corner            Mean insertion      Skew at ports
 ==========  ================  ==================  ===============
-core_clk    slow_1p08V_125C   1.935 ns            0.086 ns
-core_clk    typ_1p20V_25C     1.265 ns            0.073 ns
-core_clk    fast_1p32V_m40C   0.881 ns            0.056 ns
-ring_clk    slow_1p08V_125C   0.947 ns            0.011 ns
-ring_clk    typ_1p20V_25C     0.606 ns            0.007 ns
-ring_clk    fast_1p32V_m40C   0.413 ns            0.008 ns
+core_clk    slow_1p08V_125C   2.028 ns            0.110 ns
+core_clk    typ_1p20V_25C     1.314 ns            0.069 ns
+core_clk    fast_1p32V_m40C   0.902 ns            0.042 ns
+ring_clk    slow_1p08V_125C   0.994 ns            0.012 ns
+ring_clk    typ_1p20V_25C     0.644 ns            0.011 ns
+ring_clk    fast_1p32V_m40C   0.445 ns            0.012 ns
 ==========  ================  ==================  ===============
 
 Each Liberty view gives the whole tree's shortest and longest insertion
@@ -247,7 +248,7 @@ Each Liberty view is one cell, ``dsr``, written from the final layout with
 its extracted parasitics at that corner, one corner a session. Setup and
 hold constraints at the input pins include the block's 5 % on-chip
 variation derates. Clock-to-output delays do not, so the chip's own cell
-derate applies to them once. At run 16 the derates add 31 to 152 ps to a
+derate applies to them once. At run 17 the derates add 33 to 162 ps to a
 clock-to-output path, depending on corner and port. The model's load axis
 counts the output pin's own capacitance. The block's exceptions that name
 ``-to`` or ``-through`` are left out of the model, which can make the
@@ -262,8 +263,8 @@ transition and every output's load within that limit, which an
 sg13g2_buf_4 driver and the 10 fF load of the constraints meet by far.
 
 The project's Liberty check compares every port arc of each view with the
-timer on the same database at the same corner, and allows 5 ps. At run 16
-every view lies within 2.8 ps of the timer (setup within 1.4 ps, clock to
+timer on the same database at the same corner, and allows 5 ps. At run 17
+every view lies within 2.8 ps of the timer (setup within 1.7 ps, clock to
 output within 2.8 ps, hold within 0.01 ps).
 
 Left to the chip
@@ -278,7 +279,7 @@ Left to the chip
 * Driving every input with a cell no weaker than sg13g2_buf_4, and the
   clock and reset sequences above.
 
-The block's rule report (``rule_report.txt``) passes at run 16: every
+The block's rule report (``rule_report.txt``) passes at run 17: every
 clock trunk lies on Metal4 and Metal5, and the padding and the reserved
 Metal5 groups are clear.
 

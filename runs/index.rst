@@ -39,6 +39,9 @@ side 30 %     Global route congestion     global route    -2.110    -7.48     -0
 15, slack     Runs 15 and 16              sign-off slack  0.553     0         0.140     --        --     66 %
 16            Runs 15 and 16              final           0.196     0         0.124     0         0      66 %
 16, sign-off  Whole sign-off of run 16    sign-off        0.569     0         0.139     --        --     66 %
+17a           Run 17                      global route    -0.587    --        --        6         --     61 %
+17            Run 17                      final           0.160     0         0.123     4         0      65 %
+17, sign-off  Whole sign-off of run 17    sign-off        0.419     0         0.125     --        --     65 %
 ============  ==========================  ==============  ========  ========  ========  ========  =====  ======
 
 The trial's slack is that of cells alone, without wires. The sign-off row
@@ -47,13 +50,15 @@ overflow column is a run whose figure was not kept. Every final run had
 no antenna violation by the router's check.
 
 From run 15 on, the clock gates are ``sg13g2_lgcp_1`` with the scan
-enable ORed into the enable (DR-18 of the design review).
+enable ORed into the enable (DR-18 of the design review). From run 17 on,
+the line buffer is the two-ring design of DR-21, and run 17a was its
+first build, stopped after the global route's repair.
 
 From run 12 on, the flow's timing uses its own parasitics and the kit's
 cell library, which reads setup up to 0.23 ns slower than the older
 revision that the sign-off reads (the parasitics correlation record).
 
-``runs/signoff.csv`` holds the figures of the whole sign-off of run 16.
+``runs/signoff.csv`` holds the figures of the whole sign-off of run 17.
 The sign-off command wrote it (``--record``), and its record check
 compares later runs with it. The mutants that survived that run are
 treated in the record of mutant survivors.

@@ -2,10 +2,12 @@ Run 17: the two-ring line buffer
 ================================
 
 Run 17 builds the RTL of DR-21 (two rings of five SRAMs, two writes a
-column, a column register after each stack's rotation) at commit
+column, a column register after each stack's rotation) of commit
 ``c703f0c``, in the frozen outline and with the flow of release 1.2
-unchanged. ``make all`` took 17 min 45 s in an empty build folder. It is
-the layout of release 1.3.
+unchanged. ``make all`` took 17 min 45 s in an empty build folder, and
+the whole sign-off's build at ``1651d93`` and a fresh clone's at
+``9f9684d`` (20 min 35 s) gave the same final DEF. It is the layout of
+release 1.3.
 
 A first build of the change (17a) took the east ring's write data from
 the west read registers through the rotation, in the cycle after they
@@ -13,10 +15,10 @@ load. At the first global route that path missed setup at the east
 macros' ``A_DIN`` by 1.63 ns (``report_checks`` on the clock-tree
 database with global-route parasitics), and the route stage read
 -3.040 ns before its repair and -0.587 ns after it, with 6 gcell edges
-over the adjusted capacity. The path crosses the
-die from the west stack to the east one behind three multiplexer levels.
-17a was stopped before detailed routing, and the RTL now takes that data
-from window row 5 of the column register, a register on the west side.
+over the adjusted capacity. The path crosses the die from the west stack
+to the east one behind three multiplexer levels. 17a was stopped before
+detailed routing, and the RTL now takes that data from window row 5 of
+the column register, a register on the west side.
 
 Results
 -------
@@ -67,10 +69,12 @@ east ring enables and address          +0.484      +0.842, +0.365
 
 The read registers' own paths keep 2.27 ns. The worst path into the
 column register starts at the held pointer, which selects 320 rotation
-multiplexers per stack and reaches them through a buffer tree. The column
-register into the column load's luma (+0.480 ns) is the path that DR-20
-expected near -0.8 ns had the rotation been in the same cycle. The east
-ring's write data crosses the die from a register and keeps 3.0 ns.
+multiplexers per stack and reaches them through a buffer tree. The
+column load's luma now starts at the column register (+0.480 ns); with
+the rotation in the same cycle, DR-20 expected that path near -0.8 ns.
+The east ring's write data crosses the die from a register and keeps
+3.0 ns. The east ring's enables, which the read and write slots decode
+on the west side, keep +0.484 ns.
 
 First global route
 ------------------
@@ -112,11 +116,11 @@ T10    T2, and the line buffer's logic held in strips      14     -0.714
 =====  ==================================================  =====  ===========
 
 Spreading the placement again after its timing repair (T2) removes the
-spots in the tile in every trial that has it, and leaves the middle
-channels. Emptier channel mouths (T4, T5, T8, T9) cut the channel spots
-to one or two but cost up to 0.75 ns of setup at the global route, and a
-deeper mouth (T7) or a fence for the line buffer's logic (T10) moves the
-wires into the tile. No trial reached 0 with the timing of run 17, so the
+spots in the tile and leaves those at the middle channels' mouths, and so
+do the trials built on it but T7 and T10. Emptier channel mouths (T4,
+T5, T8, T9) cut the channel spots to one to three but cost up to 0.75 ns
+of setup at the global route. A deeper mouth (T7) or a fence for the
+line buffer's logic (T10) brings spots back into the tile as well. No trial reached 0 with the timing of run 17, so the
 flow was not changed, and the first global route of run 17 stands at 4
 edges over the adjusted capacity. Detailed routing of run 17 leaves no
 violation. Taking T2 into the flow is the next flow change, with the
@@ -184,6 +188,47 @@ pins' share, against 49.83 mW in run 16:
 
 The plan expected about 19 mW at the ``A_CLK`` pins with per-macro
 enables.
+
+Line buffer testbench
+---------------------
+
+``make check-line-buffer`` runs ``tests/dsr_line_buffer_tb.sv`` on the
+line buffer's RTL for seeds 1 to 3, in about 25 s. Each seed runs 16
+stripes of widths 1, 2, 3, 5, 7, 23, 37, 100, 512 and one drawn at
+random, with heights of 1, 4, 11, 12, 13 and 17 rows, starts in the cycle
+after ``stripe_done``, random gaps in the live row and stalls of the
+column stream, and two core resets (one in row 7, one in a flush row
+while the stream stalls), each followed by a stripe start in the first
+cycle after the release. Seed 1 takes 38,813 columns and as many write
+slots. Its checks, each counted in the log:
+
+* the words of every column where the pixel is not padding, against the
+  testbench's own row map, its pad flags and its row-end and stripe-end
+  flags, and the number of columns, reads and writes of each stripe;
+* in every cycle at the SRAM pins: all ten macros enabled and read in a
+  read slot; in a write slot exactly one macro written in each ring,
+  the one that the row count gives (pw and 5 + pe), with ``A_MEN`` high,
+  at the written column and with that column's data; no ``A_MEN`` outside
+  the slots; each ring's ``A_DIN`` the same on its five macros and
+  changing at most once between two of its write slots;
+* in stripes without gaps or stalls, 2w cycles a row (four for width 1)
+  and a column taken on the third edge after its read slot.
+
+``make check-line-buffer-seen-failing`` runs the testbench on 13 bad
+copies of the RTL, made by ``scripts/line_buffer_bad.py``. Each copy must
+fail with the checks named for it, and every check fails on some copy.
+Among them are pointers that step a row late (the written macros and the
+words fail), a third macro written, an SRAM enabled with no access, the
+wait for the column register left out, and the column register loading a
+cycle late.
+
+Parts of some checks were not seen failing on their own: the read
+address, the watchdog and the count of reads beyond a stripe, a column
+that changes while it waits, the write address, and the east ring's
+``A_DIN`` changing twice. Row times and latency are judged only without
+stalls, ``live_valid`` is never offered outside a stripe's words, the
+test controls stay low, and a reset while a stripe's last write is
+pending is not aimed at. The bad copies run with seed 1 only.
 
 Not run on run 17 before its whole sign-off: the trials above were not
 taken to detailed routing, and the power check was not repeated on them.
