@@ -68,7 +68,12 @@ figure = "die_area_um2"
 min = 5041400
 max = 5041460
 
-# power on the bench workload at the typical corner, from 128.0 mW at release 1.2
+# power on the bench workload at the typical corner: 128.0 mW at release 1.2, 99.5 mW at release 1.3
 [[goal]]
 figure = "power_mw"
-max = 108.0
+max = 100.0
+
+# standard-cell area (no fill, decap or tap), from 1,733,030 um2 at release 1.3
+[[goal]]
+figure = "cell_area_um2"
+max = 1680000
