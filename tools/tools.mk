@@ -10,6 +10,9 @@ TCLSH ?= tclsh
 # per-net routing layers of the clock trunks, sourced by the routing stage
 export ROUTE_HOOK := tools/route_hook.tcl
 
+# the layout tool's own options for the setup and hold repairs after placement
+export REPAIR_HOOK := tools/repair_hook.tcl
+
 .PHONY: check-tools
 check-tools:
 	$(GATESYN) --version
