@@ -8,10 +8,16 @@
 #              (set_opt_config -spend_slack), which it turns on before
 #              the repair and off after it. In run 17 it sized all cells
 #              together and left +0.382 ns for a margin of 0.15 ns.
-#   route, extracted, eco
-#              Only the cells of failing paths change (-few_cells). In
+#   route      Only the cells of failing paths change (-few_cells). In
 #              run 17 the repair on the global routes sized 13,021 cells,
 #              most on paths that met, for 1.6 % of the design's area.
+#   extracted, eco
+#              No options. The tool sizes all cells together only before
+#              detailed routing (its message RSZ-9969), and with
+#              -few_cells the ECO stage on run 19's routed database
+#              stopped at +0.134 ns for a margin of 0.16 ns, and at
+#              +0.098 ns with a lower price of area
+#              (set_opt_config -area_per_period 10).
 proc repair_setup_options {stage what} {
   switch -- $stage {
     cts {
@@ -21,10 +27,12 @@ proc repair_setup_options {stage what} {
         args { return {} }
       }
     }
-    route - extracted - eco {
+    route {
       if {$what eq "args"} {
         return {-few_cells}
       }
+    }
+    extracted - eco {
     }
     default {
       error "repair hook: no setup repair options for stage $stage"
