@@ -15,6 +15,7 @@ SHIFT_SDC := constraints/dsr_shift.sdc
 # The router's own command that holds the clock trunks to their layers
 # comes from a hook that the tool include names.
 export ROUTE_HOOK ?=
+export REPAIR_HOOK ?=
 TIMING_CORNERS := slow fast
 VIEW_CORNERS := slow typ fast
 
@@ -38,7 +39,7 @@ FORCE:
 run_stage = mkdir -p $(LOGS) && $(PNR) $(1) > $(LOGS)/$(2).log 2>&1 \
   || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 
-.PHONY: floorplan grid place cts route eco final gds views check-floorplan picture density-picture outline
+.PHONY: floorplan grid place cts route eco recover final gds views check-floorplan picture density-picture outline
 
 floorplan: $(BUILD)/2_floorplan.odb
 grid: $(BUILD)/3_grid.odb
@@ -46,6 +47,7 @@ place: $(BUILD)/4_placed.odb
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_routed.odb
 eco: $(BUILD)/6_eco.odb
+recover: $(BUILD)/6_recovered.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/6_final_$(corner).lib)
@@ -65,22 +67,27 @@ $(BUILD)/4_placed.odb $(BUILD)/4_placed.def $(BUILD)/scan_chains.txt &: \
 	$(call run_stage,flow/place.tcl,4_placed)
 	grep -E '^(scan chain|tns|wns|worst slack|tile region|Design area)' $(LOGS)/4_placed.log
 
-$(BUILD)/5_cts.odb: $(call stamp,$(BUILD)/4_placed.odb $(SETTINGS) flow/cts.tcl $(SDC) $(SHIFT_SDC))
+$(BUILD)/5_cts.odb: $(call stamp,$(BUILD)/4_placed.odb $(SETTINGS) flow/cts.tcl $(SDC) $(SHIFT_SDC) $(REPAIR_HOOK))
 	$(call run_stage,flow/cts.tcl,5_cts)
 	grep -E '^(sram [0-9] branch|clock trunk nets|timing )' $(LOGS)/5_cts.log
 
-$(BUILD)/6_routed.odb: $(call stamp,$(BUILD)/5_cts.odb $(SETTINGS) flow/route.tcl flow/trunk_stacks.tcl $(SDC) $(SHIFT_SDC) $(ROUTE_HOOK))
+$(BUILD)/6_routed.odb: $(call stamp,$(BUILD)/5_cts.odb $(SETTINGS) flow/route.tcl flow/trunk_stacks.tcl $(SDC) $(SHIFT_SDC) $(ROUTE_HOOK) $(REPAIR_HOOK))
 	$(call run_stage,flow/route.tcl,6_routed)
 	grep -E '^(timing |congested gcells|antenna violations|routing violations|trunk )' $(LOGS)/6_routed.log
 
 # the last misses, mended on the routed database
-$(BUILD)/6_eco.odb: $(call stamp,$(BUILD)/6_routed.odb $(SETTINGS) flow/eco.tcl flow/trunk_stacks.tcl $(SDC) $(SHIFT_SDC) $(ROUTE_HOOK))
+$(BUILD)/6_eco.odb: $(call stamp,$(BUILD)/6_routed.odb $(SETTINGS) flow/eco.tcl flow/trunk_stacks.tcl $(SDC) $(SHIFT_SDC) $(ROUTE_HOOK) $(REPAIR_HOOK))
 	$(call run_stage,flow/eco.tcl,6_eco)
 	grep -E '^(eco: |timing |routing violations|antenna violations|trunk )' $(LOGS)/6_eco.log
 
+# area recovery on the routed database, after the ECO stage's hold repair
+$(BUILD)/6_recovered.odb: $(call stamp,$(BUILD)/6_eco.odb $(SETTINGS) flow/recover.tcl flow/trunk_stacks.tcl $(SDC) $(SHIFT_SDC) $(ROUTE_HOOK) $(REPAIR_HOOK))
+	$(call run_stage,flow/recover.tcl,6_recover)
+	grep -E '^(recover: |timing |routing violations|antenna violations|trunk )' $(LOGS)/6_recover.log
+
 FINAL := $(addprefix $(BUILD)/6_final,.odb .def .v .sdc .lef $(foreach corner,$(TIMING_CORNERS),_$(corner).spef))
 
-$(FINAL) &: $(call stamp,$(BUILD)/6_eco.odb $(SETTINGS) flow/final.tcl $(SDC) $(SHIFT_SDC))
+$(FINAL) &: $(call stamp,$(BUILD)/6_recovered.odb $(SETTINGS) flow/final.tcl $(SDC) $(SHIFT_SDC))
 	$(call run_stage,flow/final.tcl,6_final)
 	grep -E '^(timing |Design area)' $(LOGS)/6_final.log
 
@@ -238,8 +245,8 @@ outline: $(BUILD)/1_synth.v
 
 # routed layout against the landing rules
 check-route: $(BUILD)/6_final.odb
-	DATABASE=$(BUILD)/6_eco.odb ROUTE_LOG=$(LOGS)/6_eco.log TIMING_LOG=$(LOGS)/6_final.log \
-	  ROUTE_DRC=$(BUILD)/reports/6_eco_drc.rpt $(PNR) scripts/check_route.tcl > $(LOGS)/check_route.log 2>&1; \
+	DATABASE=$(BUILD)/6_recovered.odb ROUTE_LOG=$(LOGS)/6_recover.log TIMING_LOG=$(LOGS)/6_final.log \
+	  ROUTE_DRC=$(BUILD)/reports/6_recover_drc.rpt $(PNR) scripts/check_route.tcl > $(LOGS)/check_route.log 2>&1; \
 	  status=$$?; grep -vE '^(\[|read |generated-by)' $(LOGS)/check_route.log; exit $$status
 
 # track crossings for a via stack at the trunk pins and at every clock

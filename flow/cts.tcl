@@ -1,5 +1,6 @@
 source flow/settings.tcl
 set_thread_count $late_thread_count
+source_repair_hook
 
 read_db $build_dir/4_placed.odb
 read_corners
@@ -123,7 +124,7 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_setup cts $cts_setup_margin
 repair_hold
 
 # trunk cells clear of the metal4 straps

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 set_thread_count $late_thread_count
+source_repair_hook
 
 # ECO on the routed database
 # The routing stage's last round repairs timing on extracted wires, not
@@ -95,7 +96,7 @@ repair_design
 # Signal nets routed round the held trunks in the routing stage's last
 # round can come out longer than their global routes, so setup is
 # repaired once more on the extracted wires, then hold.
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_setup eco $eco_setup_margin
 repair_hold
 
 detailed_placement

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 set_thread_count $late_thread_count
+source_repair_hook
 
 read_db $build_dir/5_cts.odb
 read_corners
@@ -44,7 +45,7 @@ report_modes
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+repair_setup route $route_setup_margin
 repair_hold
 detailed_placement
 global_route -end_incremental
@@ -84,7 +85,7 @@ report_modes
 remove_fillers
 global_route -start_incremental
 protect_trunk_loads [trunks_above_layers]
-repair_timing -setup -setup_margin $extracted_setup_margin
+repair_setup extracted $extracted_setup_margin
 repair_hold
 detailed_placement
 global_route -end_incremental

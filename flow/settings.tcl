@@ -254,6 +254,24 @@ set sram_clock_stages_max 6
 set hold_margin 0.08
 set sram_hold_uncertainty 0.12
 
+# The setup and hold repairs of the stages after placement go through
+# the repair hook (REPAIR_HOOK), which gives the layout tool's options of
+# its own for each stage; without a hook a stage stops. The hook defines
+# repair_setup_options STAGE and hold_repair_options.
+proc source_repair_hook {} {
+  if {![info exists ::env(REPAIR_HOOK)] || $::env(REPAIR_HOOK) eq ""} {
+    error "REPAIR_HOOK names no repair hook"
+  }
+  uplevel #0 source $::env(REPAIR_HOOK)
+}
+
+# Setup repair of a stage after placement, with the hook's options.
+proc repair_setup {stage margin} {
+  repair_setup_options $stage on
+  repair_timing -setup -setup_margin $margin {*}[repair_setup_options $stage args]
+  repair_setup_options $stage off
+}
+
 # Hold repair in both modes, since the scan paths are switched off in the
 # functional one. The functional constraints are left loaded.
 proc repair_hold {} {
@@ -263,7 +281,7 @@ proc repair_hold {} {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     set_clock_uncertainty -hold $::sram_hold_uncertainty $macro_clocks
-    repair_timing -hold -hold_margin $::hold_margin
+    repair_timing -hold -hold_margin $::hold_margin {*}[hold_repair_options]
     unset_clock_uncertainty -hold $macro_clocks
   }
   read_sdc $::func_sdc
@@ -298,13 +316,27 @@ set global_route_options {}
 set route_layer_adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
 # With the platform's parasitics extraction read setup about 0.5 ns worse
 # than the global routes. With the flow's own it reads 0.1 ns better
-# (run 12), so the repair there keeps only a small margin.
+# (run 12). The repair on the global routes changes only the cells of
+# failing paths since run 18 and leaves them short of its margin (-0.088
+# ns in run 19), so the repairs on the extracted wires and in the ECO
+# stage keep more in hand: the sign-off read 0.177 ns more than the flow
+# on run 19 (+0.277 ns for +0.100 ns), under its floor of +0.289 ns, and
+# each route of the changed nets took 0.006 to 0.025 ns back (runs,
+# runs 18 to 20).
 set route_setup_margin 0.15
-set extracted_setup_margin 0.05
-# The ECO stage keeps 0.1 ns of setup in hand at the slow corner. The
-# sign-off's library revision reads about 0.23 ns more there (runs,
-# parasitics correlation).
-set eco_setup_margin 0.1
+set extracted_setup_margin 0.15
+set eco_setup_margin 0.16
+# Area recovery after the ECO stage (flow/recover.tcl): cells whose
+# output keeps recover_setup_slack of setup slack take the next smaller
+# size, in up to recover_rounds rounds; the stage keeps the floor plus
+# the guard at the slow corner on the timer's parasitics, and stops below
+# the floor on the extracted wires. The sign-off read 0.18 to 0.26 ns
+# more setup slack than the flow in runs 12, 17 and 19, so each candidate
+# goes through the sign-off's slack check before it is taken.
+set recover_setup_slack 0.4
+set recover_setup_floor 0.1
+set recover_setup_guard 0.1
+set recover_rounds 2
 set antenna_cell sg13g2_antennanp
 # A port meets one buffer or delay cell and nothing else; the ECO stage
 # buffers any that lost theirs with this cell.
