@@ -326,3 +326,83 @@ power breakdown of run 16), in which the ten SRAMs draw 51.2 of the
        bad copies of the RTL, among them pointers that step a row late.
        Coverage 497 of 497 lines and 167 of 167 branches, mutants 27 of 30
        and 20 of 20. The power check of run 17 (Runs, run 17).
+
+Release 1.4
+-----------
+
+DR-22 to DR-25 were found when the area recovery of release 1.4 was
+planned. They change no RTL; each is met by the flow and shown by the runs
+it names. The area breakdown of run 17 (Runs, area breakdown of run 17)
+gave the causes, and the trials and runs 18 to 20 (Runs, runs 18 to 20)
+the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-22
+     - high
+     - The flow's worst setup path read 0.225 to 0.259 ns less than the
+       sign-off's (runs 12 and 17), mostly the library revision. A recovery
+       that takes the flow's worst paths to 0 ns leaves the sign-off near
+       +0.23 to +0.26 ns, below the floor of +0.289 ns. Run 19 showed a
+       smaller gap: the flow's +0.100 ns read +0.277 ns in the sign-off's
+       slack check, so even the flow's floor of +0.1 ns was not enough.
+     - The recovery stage keeps the slack that the ECO stage left and
+       stops below +0.1 ns of flow setup at the slow corner. The ECO stage
+       keeps 0.16 ns (0.1 ns before run 20), and every candidate final
+       database goes through the sign-off's slack check (``--only slack``
+       with a folder of its own) before it is taken.
+     - The slack checks of runs 19 and 20 (Runs, runs 18 to 20) and the
+       whole sign-off's setup slack of run 20 against +0.289 ns (Runs,
+       sign-off of run 20).
+   * - DR-23
+     - high
+     - With recovery before the ECO stage's hold repair, the pixel
+       registers' D pins end both the updater loop (the worst setup path)
+       and the short shift and load legs. A delay cell there took setup to
+       -0.569 ns before (hold margin record), and removing buffers brings
+       hold near the +0.064 ns floor, so the repair adds delay cells of
+       16.3 um2 for buffers of 9.1 um2.
+     - The recovery is a stage of its own after the ECO stage
+       (``flow/recover.tcl``). It only gives cells a smaller size and
+       removes none. It leaves alone the hold delay cells, the clock tree,
+       clock gates, flops, port buffers and every cell whose hold slack in
+       either mode at either corner is under the hold margin plus its own
+       delay. Slew, capacitance and fanout are repaired after it, and hold
+       to its margin, and the stage stops on any setup under its floor.
+     - Flow timing in both modes at slow and fast after the recovery
+       stage, the whole sign-off's hold slack against +0.064 ns, and the
+       area by origin before and after (Runs, runs 18 to 20; release 1.4).
+   * - DR-24
+     - medium
+     - The kit's Liberty limits fanout to 8, and a luma bit has more than
+       24 loads, so a driver sized for the load cannot replace the pixel
+       registers' buffer trees without failing the sign-off's electrical
+       check.
+     - Only the buffers above the smallest tree that meets the limit,
+       ceil((n - 8) / 7) for n loads, count as recoverable on those nets.
+       The recovery stage removes no buffer, and the trial that removed
+       the synthesized buffers before placement (trial I) grew the area.
+     - The breakdown's table of buffer trees against that least tree
+       (Runs, area breakdown of run 17: 805 luma nets, 2,767 buffers
+       against 1,070) and the sign-off's electrical check of run 20.
+   * - DR-25
+     - medium
+     - A recovery step after the last setup repair runs after the first
+       global route, so it cannot change that route, which the plan
+       required back at 0 edges. None of run 17's ten trials reached 0,
+       and those that cut the channel spots lost up to 0.75 ns at the
+       global route.
+     - The changes that reach the first global route (the clock tree's
+       repair, and hold cells at the clock tree) are judged there, with
+       run 17's 4 edges as the most allowed. The channel mouth is a
+       floorplan item of its own and was not touched; its spot did not
+       come back in runs 18 to 20.
+     - The first global route of every trial and run (Runs, runs 18 to
+       20), the release run's, and the router's violations.

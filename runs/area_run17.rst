@@ -171,7 +171,7 @@ endpoints                                                     cells  area um2
 ============================================================  =====  ========
 scan paths, other clock gate                                  3155   23,201
 SRAM inputs (A_DIN)                                           344    3,239
-no endpoint (a hold cell whose loads all left in later steps) 132    1,058
+no endpoint (its loads left in later steps)                   132    1,058
 other register D (u_column_load)                              145    1,052
 pixel registers' D (shift and load legs)                      131    951
 other register D (u_line_buffer)                              128    929

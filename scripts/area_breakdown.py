@@ -5,7 +5,7 @@ usage: area_breakdown.py DUMP_DIR SYNTH_NETLIST FINAL_NETLIST CONGESTION_REPORT 
 
 DUMP_DIR holds the tables of scripts/area_dump.tcl: one STAGE.tsv for
 each stage database (2_floorplan, 4_placed, 5_cts, 6_routed, 6_eco,
-6_final) and slack.tsv, the output pins' slacks on the final database.
+6_recovered where the run has it, 6_final) and slack.tsv, the output pins' slacks on the final database.
 SYNTH_NETLIST is the synthesized netlist (before scan), FINAL_NETLIST the
 final one, CONGESTION_REPORT the first global route's report of gcells
 over capacity, whose spots are read on the clock-tree database's cells. Standard cells are those of type CORE, as in the sign-off's
@@ -33,13 +33,16 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-STAGES = ["2_floorplan", "4_placed", "5_cts", "6_routed", "6_eco", "6_final"]
+STAGES = ["2_floorplan", "4_placed", "5_cts", "6_routed", "6_eco", "6_recovered", "6_final"]
+# stages that a run may not have: the recovery stage came with release 1.4
+OPTIONAL_STAGES = {"6_recovered"}
 STAGE_NAMES = {
     "2_floorplan": "floorplan",
     "4_placed": "placement",
     "5_cts": "clock tree",
     "6_routed": "routing",
     "6_eco": "ECO",
+    "6_recovered": "recovery",
     "6_final": "final",
 }
 KINDS = [
@@ -179,6 +182,8 @@ def main():
     if not congestion.is_file():
         fail(f"no congestion report {congestion}")
     area, lef_pins = read_lef(sys.argv[5:])
+    global STAGES
+    STAGES = [s for s in STAGES if s not in OPTIONAL_STAGES or (directory / f"{s}.tsv").is_file()]
     stages = {stage: read_stage(directory, stage) for stage in STAGES}
     final = stages["6_final"]
     synth, _ = read_netlist(sys.argv[2])
