@@ -472,8 +472,16 @@ is fitted to the kit's extraction rules. The flow times the cells with
 the kit's Liberty, which reads the worst setup path about 0.23 ns and
 the worst hold path about 0.03 ns slower than the older revision that
 the sign-off reads. Hold is repaired to 0.08 ns in hand at the
-registers. Setup is repaired to 0.15 ns after the clock tree and on
-the global routes, and to 0.1 ns on extracted wires in the ECO stage.
+registers, and only the ends that miss that margin are padded. Setup is
+repaired to 0.15 ns after the clock tree, on the global routes and on the
+extracted wires of the routing stage, and to 0.16 ns in the ECO stage.
+After the clock tree the repair spends the slack beyond its margin on
+area, and on the global routes it changes only the cells of failing
+paths. A recovery stage after the ECO stage gives cells with 0.4 ns of
+setup slack the next smaller size, leaves hold delay cells and every cell
+near a hold miss alone, and keeps at least 0.1 ns of setup in the flow;
+the sign-off read 0.17 to 0.26 ns more than the flow in runs 12 to 20, so
+each final database is checked with the sign-off's slack check.
 
 Floorplan
 ---------

@@ -42,6 +42,11 @@ side 30 %     Global route congestion     global route    -2.110    -7.48     -0
 17a           Run 17                      global route    -0.587    --        --        6         --     61 %
 17            Run 17                      final           0.160     0         0.123     4         0      65 %
 17, sign-off  Whole sign-off of run 17    sign-off        0.419     0         0.125     --        --     65 %
+18            Runs 18 to 20               final           0.097     0         0.123     0         0      64 %
+19            Runs 18 to 20               final           0.100     0         0.080     1         0      63 %
+19, slack     Runs 18 to 20               sign-off slack  0.277     0         0.093     --        --     63 %
+20            Runs 18 to 20               final           0.121     0         0.080     1         0      63 %
+20, slack     Runs 18 to 20               sign-off slack  0.293     0         0.093     --        --     63 %
 ============  ==========================  ==============  ========  ========  ========  ========  =====  ======
 
 The trial's slack is that of cells alone, without wires. The sign-off row
@@ -53,6 +58,14 @@ From run 15 on, the clock gates are ``sg13g2_lgcp_1`` with the scan
 enable ORed into the enable (DR-18 of the design review). From run 17 on,
 the line buffer is the two-ring design of DR-21, and run 17a was its
 first build, stopped after the global route's repair.
+
+From run 18 on, the repairs after placement spend less area (the repair
+hook of ``tools/README.rst``), and from run 19 on a recovery stage follows
+the ECO stage (DR-22 to DR-25). The area breakdown of run 17 gives the
+causes, and the record of runs 18 to 20 the trials that were judged at
+the first global route. Run 20 was first built in a trial folder from
+run 19's clock-tree database, and its sign-off row comes from a build of
+its commit in an empty folder.
 
 From run 12 on, the flow's timing uses its own parasitics and the kit's
 cell library, which reads setup up to 0.23 ns slower than the older
