@@ -7,7 +7,7 @@ the change stated in the plan and the specification, and each has a test or
 run that covers it. Bench runs are named by their ``+test`` argument, and
 cases are the files of the same name in ``tests/cases``. Flow and
 sign-off figures are those of the run that each row names, and the
-current layout is run 17, release 1.3 (``runs/index.rst``).
+current layout is run 20, release 1.4 (``runs/index.rst``).
 
 Findings
 --------

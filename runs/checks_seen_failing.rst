@@ -168,3 +168,25 @@ added Metal3 and TopMetal1 wires were compared by hand with the other
 nets' wires at their place in run 10 and touch none, and the TopMetal1
 wire lies off the TopMetal1 tracks. No DRC, LVS or timing was run on the
 copies.
+
+Recovery stage
+--------------
+
+The recovery stage of release 1.4 (``flow/recover.tcl``) stops with an
+error, and writes no database, when setup at the slow corner falls under
+its floor of 0.1 ns, before and after its route. It was run on run 18's
+ECO database, whose setup was +0.097 ns, with the flow of commit
+``f73c59c``::
+
+   BUILD_DIR=DIR laypnr -exit flow/recover.tcl     (DIR holds run 18's 6_eco.odb)
+
+It resized cells in two rounds, gave back those on paths under the kept
+slack, and then stopped, with exit status 1 and no ``6_recovered.odb``:
+
+.. code-block:: text
+
+   recover: after resizing, setup 0.095 ns at the slow corner, hold 0.123 ns
+   Error: recover.tcl, 314 recover: setup 0.095 ns is under the floor of 0.100 ns
+
+The second test, on the extracted wires after the route, and the test of
+negative hold were not seen failing on their own.
