@@ -391,7 +391,9 @@ the figures.
        the synthesized buffers before placement (trial I) grew the area.
      - The breakdown's table of buffer trees against that least tree
        (Runs, area breakdown of run 17: 805 luma nets, 2,767 buffers
-       against 1,070) and the sign-off's electrical check of run 20.
+       against 1,070) and the sign-off's electrical check of run 20,
+       which found no fanout or capacitance miss but failed on the slew
+       at six SRAM data pins (Runs, whole sign-off of run 20): open.
    * - DR-25
      - medium
      - A recovery step after the last setup repair runs after the first

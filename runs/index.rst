@@ -47,6 +47,7 @@ side 30 %     Global route congestion     global route    -2.110    -7.48     -0
 19, slack     Runs 18 to 20               sign-off slack  0.277     0         0.093     --        --     63 %
 20            Runs 18 to 20               final           0.121     0         0.080     1         0      63 %
 20, slack     Runs 18 to 20               sign-off slack  0.293     0         0.093     --        --     63 %
+20, sign-off  Whole sign-off of run 20    sign-off        0.293     0         0.093     --        --     63 %
 ============  ==========================  ==============  ========  ========  ========  ========  =====  ======
 
 The trial's slack is that of cells alone, without wires. The sign-off row
@@ -65,7 +66,9 @@ the ECO stage (DR-22 to DR-25). The area breakdown of run 17 gives the
 causes, and the record of runs 18 to 20 the trials that were judged at
 the first global route. Run 20 was first built in a trial folder from
 run 19's clock-tree database, and its sign-off row comes from a build of
-its commit in an empty folder.
+its commit in an empty folder. That whole sign-off failed the
+electrical check on the slew at six SRAM pins, so run 20 is not signed
+off and ``runs/signoff.csv`` still holds run 17's figures.
 
 From run 12 on, the flow's timing uses its own parasitics and the kit's
 cell library, which reads setup up to 0.23 ns slower than the older

@@ -194,6 +194,14 @@ and a later incremental route in the same stage writes it again: run
 20's file on disk lists 121 gcells at or over capacity from that later
 route. The figure above is the first route's own count in the stage log.
 
+Run 20's whole sign-off, in an empty build folder from commit
+``94b894d``, gave the trial build's DEF byte for byte, +0.293 ns of
+setup, +0.093 ns of hold, 97.906 mW and 1,650,456 um2 of standard cells,
+and passed the goals, but failed the electrical check on the slew at six
+SRAM data pins of the east ring (Runs, whole sign-off of run 20). The
+slack checks that chose runs 19 and 20 had left the electrical check
+out; it should go with the slack check on every candidate.
+
 Area of run 20 by origin
 ------------------------
 
