@@ -92,6 +92,8 @@ if {[llength $port_buffers] > 0} {
 # capacitance and slew limits on extracted wires
 repair_design
 
+buffer_macro_slew_violators eco
+
 # setup and hold on extracted wires
 # Signal nets routed round the held trunks in the routing stage's last
 # round can come out longer than their global routes, so setup is

@@ -85,6 +85,7 @@ report_modes
 remove_fillers
 global_route -start_incremental
 protect_trunk_loads [trunks_above_layers]
+buffer_macro_slew_violators routing
 repair_setup extracted $extracted_setup_margin
 repair_hold
 detailed_placement

@@ -288,6 +288,65 @@ proc repair_hold {} {
   set_propagated_clock [all_clocks]
 }
 
+# SRAM inputs over their slew limit
+# Each ring's write data is one net to its five macros' A_DIN pins. With
+# fewer hold cells beside the pins since run 19, three bits of the east
+# ring reached two macros over the macro's slew limit (0.595 ns at slow,
+# 0.38 ns at fast), and the repair above could not cure them by sizing
+# their drivers on the routed nets (run 20's whole sign-off). The failing
+# pins of each net get one buffer between them, outside the macros' halo
+# on the side of their pins, and keep it.
+proc macro_slew_violators {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -violators -digits 3
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+/A_\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
+      set cell [get_cells -of_objects [get_pins $pin]]
+      if {[get_property $cell ref_name] eq $::sram_master} {
+        lappend pins $pin
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc buffer_macro_slew_violators {stage} {
+set macro_buffers {}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set by_net [dict create]
+foreach pin [macro_slew_violators] {
+  dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+}
+dict for {net pins} $by_net {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set box [$iterm getBBox]
+    set macro_box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {[$box yMax] == [$macro_box yMax]} {
+      lappend ys [expr {[$macro_box yMax] / double($dbu) + $::macro_halo + 2.0}]
+    } else {
+      lappend ys [expr {[$macro_box yMin] / double($dbu) - $::macro_halo - 6.0}]
+    }
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set index "${stage}_[llength $macro_buffers]"
+  set buffer [insert_buffer -buffer_cell $::macro_input_buffer -load_pins [get_pins $pins] \
+    -location [list $x $y] -buffer_name macro_slew_$index -net_name macro_slew_$index]
+  lappend macro_buffers $buffer
+  puts "$stage: [llength $pins] SRAM pins of $net over their slew limit, buffered by [get_full_name $buffer] at ([format %.1f $x], [format %.1f $y]) um"
+}
+if {[llength $macro_buffers] > 0} {
+  set_dont_touch $macro_buffers
+}
+puts "$stage: SRAM pins over their slew limit after buffering: [llength [macro_slew_violators]]"
+}
+
 # Worst setup and hold slack of each mode at each corner. The functional
 # constraints are left loaded.
 proc report_modes {} {
@@ -341,6 +400,9 @@ set antenna_cell sg13g2_antennanp
 # A port meets one buffer or delay cell and nothing else; the ECO stage
 # buffers any that lost theirs with this cell.
 set port_buffer sg13g2_buf_2
+# The ECO stage buffers SRAM input pins over their slew limit with this
+# cell, placed between the failing pins.
+set macro_input_buffer sg13g2_buf_4
 set test_control_ports {scan_en test_mode}
 set port_buffer_pattern {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_[0-9]+)$}
 set antenna_ratio_margin 10
