@@ -292,10 +292,11 @@ proc repair_hold {} {
 # Each ring's write data is one net to its five macros' A_DIN pins. With
 # fewer hold cells beside the pins since run 19, three bits of the east
 # ring reached two macros over the macro's slew limit (0.595 ns at slow,
-# 0.38 ns at fast), and the repair above could not cure them by sizing
-# their drivers on the routed nets (run 20's whole sign-off). The failing
-# pins of each net get one buffer between them, outside the macros' halo
-# on the side of their pins, and keep it.
+# 0.38 ns at fast), and the repair of the limits could not cure them by
+# sizing their drivers on the routed nets (run 20's whole sign-off). The
+# routing stage's repair on extracted wires and the ECO stage give the
+# failing pins of each net one buffer between them, outside the macros'
+# halo on the side of their pins, and keep it.
 proc macro_slew_violators {} {
   with_output_to_variable report {
     report_check_types -max_slew -violators -digits 3
@@ -313,38 +314,38 @@ proc macro_slew_violators {} {
 }
 
 proc buffer_macro_slew_violators {stage} {
-set macro_buffers {}
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set by_net [dict create]
-foreach pin [macro_slew_violators] {
-  dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
-}
-dict for {net pins} $by_net {
-  set xs {}
-  set ys {}
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    set box [$iterm getBBox]
-    set macro_box [[$iterm getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    if {[$box yMax] == [$macro_box yMax]} {
-      lappend ys [expr {[$macro_box yMax] / double($dbu) + $::macro_halo + 2.0}]
-    } else {
-      lappend ys [expr {[$macro_box yMin] / double($dbu) - $::macro_halo - 6.0}]
-    }
+  set macro_buffers {}
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set by_net [dict create]
+  foreach pin [macro_slew_violators] {
+    dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
   }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-  set index "${stage}_[llength $macro_buffers]"
-  set buffer [insert_buffer -buffer_cell $::macro_input_buffer -load_pins [get_pins $pins] \
-    -location [list $x $y] -buffer_name macro_slew_$index -net_name macro_slew_$index]
-  lappend macro_buffers $buffer
-  puts "$stage: [llength $pins] SRAM pins of $net over their slew limit, buffered by [get_full_name $buffer] at ([format %.1f $x], [format %.1f $y]) um"
-}
-if {[llength $macro_buffers] > 0} {
-  set_dont_touch $macro_buffers
-}
-puts "$stage: SRAM pins over their slew limit after buffering: [llength [macro_slew_violators]]"
+  dict for {net pins} $by_net {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      set box [$iterm getBBox]
+      set macro_box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      if {[$box yMax] == [$macro_box yMax]} {
+        lappend ys [expr {[$macro_box yMax] / double($dbu) + $::macro_halo + 2.0}]
+      } else {
+        lappend ys [expr {[$macro_box yMin] / double($dbu) - $::macro_halo - 6.0}]
+      }
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    set index "${stage}_[llength $macro_buffers]"
+    set buffer [insert_buffer -buffer_cell $::macro_input_buffer -load_pins [get_pins $pins] \
+      -location [list $x $y] -buffer_name macro_slew_$index -net_name macro_slew_$index]
+    lappend macro_buffers $buffer
+    puts "$stage: [llength $pins] SRAM pins of $net over their slew limit, buffered by [get_full_name $buffer] at ([format %.1f $x], [format %.1f $y]) um"
+  }
+  if {[llength $macro_buffers] > 0} {
+    set_dont_touch $macro_buffers
+  }
+  puts "$stage: SRAM pins over their slew limit after buffering: [llength [macro_slew_violators]]"
 }
 
 # Worst setup and hold slack of each mode at each corner. The functional
