@@ -481,7 +481,10 @@ paths. A recovery stage after the ECO stage gives cells with 0.4 ns of
 setup slack the next smaller size, leaves hold delay cells and every cell
 near a hold miss alone, and keeps at least 0.1 ns of setup in the flow;
 the sign-off read 0.17 to 0.26 ns more than the flow in runs 12 to 20, so
-each final database is checked with the sign-off's slack check.
+each final database is checked with the sign-off's slack and electrical
+checks. Each ring's write data is one net to five macros, so the routing
+stage's repair on extracted wires and the ECO stage give SRAM data pins
+that miss the macro's slew limit a buffer between them (run 21).
 
 Floorplan
 ---------
