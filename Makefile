@@ -257,6 +257,24 @@ clock-gate-access: $(BUILD)/6_final.odb scripts/clock_gate_access.tcl
 	  || { tail -n 5 $(LOGS)/clock_gate_access.log; exit 1; }
 	sed -n '/^clock gate access on/,$$p' $(LOGS)/clock_gate_access.log > runs/clock_gate_access.txt
 
+# standard-cell area by origin: one instance table for each stage's
+# database, the output pins' slacks on the final one, and the tables of
+# the area breakdown records in $(AREA_DIR)/breakdown.txt
+AREA_DIR ?= $(BUILD)/area
+AREA_STAGES ?= 2_floorplan 4_placed 5_cts 6_routed 6_eco 6_recovered 6_final
+.PHONY: area-breakdown
+area-breakdown: $(FINAL) scripts/area_dump.tcl scripts/area_breakdown.py
+	mkdir -p $(AREA_DIR)
+	for stage in $(AREA_STAGES); do \
+	  slack=; if [ $$stage = 6_final ]; then slack=$(AREA_DIR)/slack.tsv; fi; \
+	  AREA_DB=$(BUILD)/$$stage.odb AREA_OUT=$(AREA_DIR)/$$stage.tsv AREA_SLACK=$$slack \
+	    $(PNR) scripts/area_dump.tcl > $(AREA_DIR)/$$stage.log 2>&1 \
+	    || { tail -n 5 $(AREA_DIR)/$$stage.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/area_breakdown.py $(AREA_DIR) $(BUILD)/1_synth.v $(BUILD)/6_final.v \
+	  $(BUILD)/reports/6_congestion.rpt $(VIEW_LEFS) > $(AREA_DIR)/breakdown.txt
+	head -n 30 $(AREA_DIR)/breakdown.txt
+
 # sign-off
 SIGNOFF ?= signoff
 CONFIG := signoff/dsr.toml

@@ -14,12 +14,12 @@ from commit ``1651d93`` (``make all`` in an empty folder; the same DEF as
 the flow run). ``scripts/area_dump.tcl`` wrote one table of instances for
 each stage's database (``2_floorplan`` to ``6_final``) and, on the final
 one, the worst setup and hold slack of every output pin in both modes,
-from the final stage's SPEF files::
+from the final stage's SPEF files. ``make area-breakdown`` runs it on each
+stage and then the script below (run 17 has no recovery stage, so its
+list of stages leaves that out)::
 
-    AREA_DB=build/dsr/STAGE.odb AREA_OUT=DIR/STAGE.tsv laypnr -exit scripts/area_dump.tcl
-    AREA_DB=build/dsr/6_final.odb AREA_OUT=DIR/6_final.tsv AREA_SLACK=DIR/slack.tsv laypnr -exit scripts/area_dump.tcl
-    python3 scripts/area_breakdown.py DIR build/dsr/1_synth.v build/dsr/6_final.v \
-      build/dsr/reports/6_congestion.rpt SG13G2_STDCELL.lef SRAM.lef
+    make area-breakdown AREA_DIR=DIR \
+      AREA_STAGES="2_floorplan 4_placed 5_cts 6_routed 6_eco 6_final"
 
 ``scripts/area_breakdown.py`` printed the tables below; they are copied
 here unchanged but for the titles. A cell keeps the origin of the stage in

@@ -176,9 +176,9 @@ The recovery stage of release 1.4 (``flow/recover.tcl``) stops with an
 error, and writes no database, when setup at the slow corner falls under
 its floor of 0.1 ns, before and after its route. It was run on run 18's
 ECO database, whose setup was +0.097 ns, with the flow of commit
-``f73c59c``::
-
-   BUILD_DIR=DIR laypnr -exit flow/recover.tcl     (DIR holds run 18's 6_eco.odb)
+``f73c59c``: the layout tool ran ``flow/recover.tcl`` alone, as the
+``recover`` target does, with ``BUILD_DIR`` naming a folder that held
+run 18's ``6_eco.odb``.
 
 It resized cells in two rounds, gave back those on paths under the kept
 slack, and then stopped, with exit status 1 and no ``6_recovered.odb``:

@@ -20,7 +20,7 @@ Every cell of the final database gets one origin:
                 pins, and those that placement moves or adds
   STAGE: KIND   first seen in that stage's database, by the prefix of its
                 name: slew, capacitance and fanout repair (load_slew,
-                fanout, max_cap, wire), setup repair (rebuffer, split,
+                fanout, max_cap, wire, macro_slew), setup repair (rebuffer, split,
                 remap, clone), hold repair (hold), clock tree (clkbuf,
                 clkload, sram*_clock), ports (input, output, *_port)
 The script fails on a missing table, a stage without cells or a name of
@@ -47,6 +47,8 @@ STAGE_NAMES = {
 }
 KINDS = [
     (r"^(load_slew|fanout|max_cap|wire|max_length)[0-9]+$", "slew, capacitance, fanout"),
+    # the flow's buffers between SRAM input pins over their slew limit (from run 21)
+    (r"^macro_slew_(routing|eco)_[0-9]+$", "slew, capacitance, fanout"),
     (r"^(rebuffer|split|clone)[0-9]+", "setup: buffers"),
     (r"^remap[0-9]+", "setup: rebuilt logic"),
     (r"^hold[0-9]+", "hold"),
