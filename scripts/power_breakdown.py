@@ -21,7 +21,7 @@ GROUPS = ["internal", "switching", "leakage", "clock", "sequential",
 # cells that the flow adds, by the prefix of their names
 FLOW_CELLS = [
     (r"clkbuf|clkload|sram[0-9]*_clock", "clock tree buffers"),
-    (r"rebuffer|fanout|load_slew|max_", "timing and slew repair buffers"),
+    (r"rebuffer|fanout|load_slew|max_|macro_slew", "timing and slew repair buffers"),
     (r"remap", "logic rebuilt by timing repair"),
     (r"hold", "hold buffers"),
     (r"input|output|\w+_port[0-9]+$", "port buffers"),
