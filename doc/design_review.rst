@@ -7,7 +7,7 @@ the change stated in the plan and the specification, and each has a test or
 run that covers it. Bench runs are named by their ``+test`` argument, and
 cases are the files of the same name in ``tests/cases``. Flow and
 sign-off figures are those of the run that each row names, and the
-current layout is run 20, release 1.4 (``runs/index.rst``).
+current layout is run 21, release 1.4 (``runs/index.rst``).
 
 Findings
 --------
@@ -333,8 +333,8 @@ Release 1.4
 DR-22 to DR-25 were found when the area recovery of release 1.4 was
 planned. They change no RTL; each is met by the flow and shown by the runs
 it names. The area breakdown of run 17 (Runs, area breakdown of run 17)
-gave the causes, and the trials and runs 18 to 20 (Runs, runs 18 to 20)
-the figures.
+gave the causes, the trials and runs 18 to 20 (Runs, runs 18 to 20)
+the figures, and run 21 is the release (Runs, whole sign-off of run 21).
 
 .. list-table::
    :header-rows: 1
@@ -357,10 +357,12 @@ the figures.
        stops below +0.1 ns of flow setup at the slow corner. The ECO stage
        keeps 0.16 ns (0.1 ns before run 20), and every candidate final
        database goes through the sign-off's slack check (``--only slack``
-       with a folder of its own) before it is taken.
-     - The slack checks of runs 19 and 20 (Runs, runs 18 to 20) and the
-       whole sign-off's setup slack of run 20 against +0.289 ns (Runs,
-       sign-off of run 20).
+       with a folder of its own) before it is taken, and from run 21 on
+       its electrical check with it (``--only slack,electrical``).
+     - The slack checks of runs 19 to 21 (Runs, runs 18 to 20 and whole
+       sign-off of run 20), and the whole sign-off's and the release run's
+       setup slack of run 21, +0.294 ns against +0.289 ns (Runs,
+       whole sign-off of run 21).
    * - DR-23
      - high
      - With recovery before the ECO stage's hold repair, the pixel
@@ -377,8 +379,9 @@ the figures.
        delay. Slew, capacitance and fanout are repaired after it, and hold
        to its margin, and the stage stops on any setup under its floor.
      - Flow timing in both modes at slow and fast after the recovery
-       stage, the whole sign-off's hold slack against +0.064 ns, and the
-       area by origin before and after (Runs, runs 18 to 20; release 1.4).
+       stage, the whole sign-off's hold slack of run 21, +0.093 ns
+       against +0.064 ns, and the area by origin before and after (Runs,
+       runs 18 to 20 and whole sign-off of run 21; release 1.4 notes).
    * - DR-24
      - medium
      - The kit's Liberty limits fanout to 8, and a luma bit has more than
@@ -391,9 +394,12 @@ the figures.
        the synthesized buffers before placement (trial I) grew the area.
      - The breakdown's table of buffer trees against that least tree
        (Runs, area breakdown of run 17: 805 luma nets, 2,767 buffers
-       against 1,070) and the sign-off's electrical check of run 20,
-       which found no fanout or capacitance miss but failed on the slew
-       at six SRAM data pins (Runs, whole sign-off of run 20): open.
+       against 1,070) and the sign-off's electrical checks. Run 20's found
+       no fanout or capacitance miss but failed on the slew at six SRAM
+       data pins, where one write-data net feeds five macros (Runs, whole
+       sign-off of run 20). Run 21 buffers SRAM pins over their slew
+       limit, and its whole sign-off's electrical check passed, 19 of 19
+       (Runs, whole sign-off of run 21).
    * - DR-25
      - medium
      - A recovery step after the last setup repair runs after the first
@@ -407,4 +413,5 @@ the figures.
        floorplan item of its own and was not touched; its spot did not
        come back in runs 18 to 20.
      - The first global route of every trial and run (Runs, runs 18 to
-       20), the release run's, and the router's violations.
+       20): run 21's, built again by the whole sign-off and the release
+       run, leaves 1 edge. The router left no violation.

@@ -9,8 +9,8 @@ chip needs for that. Ports, registers and transfer rules are defined in
 the Doorframe-DSR interface document, and the block's function in the
 Doorframe-DSR specification.
 
-Every figure below is from run 17, the layout of release 1.3, and its
-whole sign-off (Runs, run 17 and the sign-off of run 17). The views are rebuilt
+Every figure below is from run 21, the layout of release 1.4, and its
+whole sign-off (Runs, whole sign-off of run 21). The views are rebuilt
 from a later layout with ``make handoff``, and the figures then change
 with it.
 
@@ -41,18 +41,18 @@ File                    Committed   Contents
 ======================  ==========  ===================================================
 
 ``make handoff-sums`` prints the size and SHA-256 sum of each view that is
-not committed, for the release notes. Those of run 17, which repeat on
+not committed, for the release notes. Those of run 21, which repeat on
 every clean build:
 
 .. code-block:: text
 
    file                   bytes  sha256
-   dsr.gds          179,720,916  b9c4c7b65d55d4a4d7afd3ba3172a5a3728c4e221b217f016f5d13a24c5b4ec1
-   dsr.v             30,293,410  b585b855567cbb8a64e2581f4726c3caf9044a5aca6da5a99d977deb1de6f4d5
-   dsr_pg.v          34,047,792  b7f06caebda0c59b417a26855cfbffc44578ed7434e2ea2b1583bc246310b0bf
-   dsr_slow.spef    246,778,603  d665e469b89d88769783141779b1dd804ee2c59eb8e6ffbb55d11455a8c0dcc3
-   dsr_typ.spef     246,778,600  ad4633ed2eb3b04fac0d5e379d4b00cfec8fcbcb1489875a4458e22a06453b89
-   dsr_fast.spef    246,778,603  93ff66f6249e565e67005ac4801f9d779aaef0db6321c976d8356755c46d55b3
+   dsr.gds          176,805,566  fca8e309a7f9e8621e0b6e53fda46ea58ee2d8c4769e4cf6afb525c135604457
+   dsr.v             30,008,060  c0b14d56ab785dbfe68e0fbbb11e8130698f11d1ec7c9fba2c8cb6b00c598cd1
+   dsr_pg.v          33,520,360  58d3793177ef7efd63637e63693aa91e825f5c5dff1de835b04aeb1919efc405
+   dsr_slow.spef    239,293,149  731c881e0bb0ee91a211750ccc6157f814983ffd9cadda891b8bb26f7c4761f6
+   dsr_typ.spef     239,293,079  b72d10e7effef96044ee9ea794f61215268c056757785333815581e11bffee53
+   dsr_fast.spef    239,293,149  293a93920404ed2ca31dc2b49b462eee2944fdf7a2df3648de8e23e60fef4776
 
 Outline and keep-out
 --------------------
@@ -108,11 +108,12 @@ line wider than 5.0 um where the two run side by side for more than
 check on a merged GDS.
 
 The block's share of the static IR drop is the drop inside the block,
-limited to 3 % on each rail. Sign-off read 1.06 mV on ``VDD`` (0.09 %)
-and 1.24 mV on ``VSS`` (0.10 %) at 99.5 mW, the power of the bench's
+limited to 3 % on each rail. Sign-off read 1.03 mV on ``VDD`` (0.09 %)
+and 1.23 mV on ``VSS`` (0.10 %) at 97.9 mW, the power of the bench's
 workload at 128 MHz and the typical corner, with an ideal source at each
 of the 28 TopMetal1 straps of a rail. The chip's power budget takes the
-block at 99.5 mW on that workload (128.0 mW up to release 1.2). The drop of the chip's grid up to the straps comes on
+block at 97.9 mW on that workload (99.5 mW in release 1.3, 128.0 mW up
+to release 1.2). The drop of the chip's grid up to the straps comes on
 top of it.
 
 Reserved Metal5 groups
@@ -132,19 +133,19 @@ Clocks
 
 ``core_clk`` runs at 128 MHz in functional operation and ``ring_clk`` at
 25 MHz. In scan shift both run at 25 MHz. The two clocks are asynchronous.
-The figures below are the sign-off's clock check of run 17, with the mean
+The figures below are the sign-off's clock check of run 21, with the mean
 insertion delay of the registers that sit on port paths and the spread
 around it.
 
 ==========  ================  ==================  ===============
 Clock       Corner            Mean insertion      Skew at ports
 ==========  ================  ==================  ===============
-core_clk    slow_1p08V_125C   2.028 ns            0.110 ns
-core_clk    typ_1p20V_25C     1.314 ns            0.069 ns
-core_clk    fast_1p32V_m40C   0.902 ns            0.042 ns
-ring_clk    slow_1p08V_125C   0.994 ns            0.012 ns
-ring_clk    typ_1p20V_25C     0.644 ns            0.011 ns
-ring_clk    fast_1p32V_m40C   0.445 ns            0.012 ns
+core_clk    slow_1p08V_125C   2.057 ns            0.106 ns
+core_clk    typ_1p20V_25C     1.339 ns            0.066 ns
+core_clk    fast_1p32V_m40C   0.921 ns            0.039 ns
+ring_clk    slow_1p08V_125C   0.992 ns            0.017 ns
+ring_clk    typ_1p20V_25C     0.643 ns            0.012 ns
+ring_clk    fast_1p32V_m40C   0.443 ns            0.012 ns
 ==========  ================  ==================  ===============
 
 Each Liberty view gives the whole tree's shortest and longest insertion
@@ -178,13 +179,13 @@ list.
 =======  =========  ========  ======================
 Chain    Clock      Length    Pins
 =======  =========  ========  ======================
-0 to 6   core_clk   1,366 or  north, over the core
-                    1,367
+0 to 6   core_clk   1,441 or  north, over the core
+                    1,442
 7        ring_clk   228       north, beside the ring
 =======  =========  ========  ======================
 
-Chains 1, 3, 5 and 6 have 1,367 registers and chains 0, 2 and 4 have
-1,366, 9,794 registers in all. A tester shifts at 25 MHz on both clocks.
+Chains 1, 2, 4, 5 and 6 have 1,442 registers and chains 0 and 3 have
+1,441, 10,320 registers in all. A tester shifts at 25 MHz on both clocks.
 
 Timing budgets
 --------------
@@ -220,8 +221,8 @@ the chip's clock must reach the block's pin one insertion delay ahead of
 the chip's own registers. The hand-off SDC writes this as a
 ``-reference_pin`` on every port delay. It names the register nearest the
 mean arrival at all three corners on the run's extracted layout,
-``u_tile.g_position[6].g_row[3].luma_q[8]$_DFF_P_/CLK`` for
-``core_clk`` and ``u_regs.height[2]$_SDFF_PP0_/CLK`` for ``ring_clk``. The means that
+``u_tile.g_position[3].g_row[1].g_filled.filled_q$_DFF_P_/CLK`` for
+``core_clk`` and ``u_cfg_cdc.status[8]$_SDFF_PP0_/CLK`` for ``ring_clk``. The means that
 this choice was made against are given below, from the flow's own
 extraction with the kit's cell library. The sign-off's means in the
 Clocks table come from its own extraction and the older library
@@ -230,8 +231,8 @@ revision that it reads.
 ==========  =========  =========  =========
 Clock       slow (ns)  typ (ns)   fast (ns)
 ==========  =========  =========  =========
-core_clk    1.969      1.240      0.824
-ring_clk    0.927      0.592      0.401
+core_clk    2.108      1.351      0.912
+ring_clk    1.014      0.650      0.443
 ==========  =========  =========  =========
 
 The SDC files are plain SDC and read without anything of this repository.
@@ -248,7 +249,7 @@ Each Liberty view is one cell, ``dsr``, written from the final layout with
 its extracted parasitics at that corner, one corner a session. Setup and
 hold constraints at the input pins include the block's 5 % on-chip
 variation derates. Clock-to-output delays do not, so the chip's own cell
-derate applies to them once. At run 17 the derates add 33 to 162 ps to a
+derate applies to them once. At run 21 the derates add 31 to 163 ps to a
 clock-to-output path, depending on corner and port. The model's load axis
 counts the output pin's own capacitance. The block's exceptions that name
 ``-to`` or ``-through`` are left out of the model, which can make the
@@ -263,9 +264,9 @@ transition and every output's load within that limit, which an
 sg13g2_buf_4 driver and the 10 fF load of the constraints meet by far.
 
 The project's Liberty check compares every port arc of each view with the
-timer on the same database at the same corner, and allows 5 ps. At run 17
-every view lies within 2.8 ps of the timer (setup within 1.7 ps, clock to
-output within 2.8 ps, hold within 0.01 ps).
+timer on the same database at the same corner, and allows 5 ps. At run 21
+every view lies within 2.6 ps of the timer (setup within 1.1 ps, clock to
+output within 2.6 ps, hold within 0.01 ps).
 
 Left to the chip
 ----------------
@@ -279,7 +280,7 @@ Left to the chip
 * Driving every input with a cell no weaker than sg13g2_buf_4, and the
   clock and reset sequences above.
 
-The block's rule report (``rule_report.txt``) passes at run 17: every
+The block's rule report (``rule_report.txt``) passes at run 21: every
 clock trunk lies on Metal4 and Metal5, and the padding and the reserved
 Metal5 groups are clear.
 

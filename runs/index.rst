@@ -50,10 +50,13 @@ side 30 %     Global route congestion     global route    -2.110    -7.48     -0
 20, sign-off  Whole sign-off of run 20    sign-off        0.293     0         0.093     --        --     63 %
 21            Whole sign-off of run 20    final           0.118     0         0.080     1         0      63 %
 21, check     Whole sign-off of run 20    sign-off slack  0.294     0         0.093     --        --     63 %
+21, sign-off  Whole sign-off of run 21    sign-off        0.294     0         0.093     --        --     63 %
+21, release   Whole sign-off of run 21    release         0.294     0         0.093     --        --     63 %
 ============  ==========================  ==============  ========  ========  ========  ========  =====  ======
 
 The trial's slack is that of cells alone, without wires. The sign-off row
-gives the command's own figures, over both modes and three corners. A dash in the
+gives the command's own figures, over both modes and three corners, and
+run 21's release row those of the release run from a fresh clone. A dash in the
 overflow column is a run whose figure was not kept. Every final run had
 no antenna violation by the router's check.
 
@@ -70,9 +73,12 @@ the first global route. Run 20 was first built in a trial folder from
 run 19's clock-tree database, and its sign-off row comes from a build of
 its commit in an empty folder. That whole sign-off failed the
 electrical check on the slew at six SRAM pins, so run 20 is not signed
-off and ``runs/signoff.csv`` still holds run 17's figures. Run 21 buffers
-the SRAM data pins that miss their slew limit; its row "check" is the
-sign-off's slack and electrical checks, which both passed.
+off and its figures were not recorded. Run 21 buffers the SRAM data pins
+that miss their slew limit; its row "check" is the sign-off's slack and
+electrical checks on the trial build, which both passed. Its whole
+sign-off passed in an empty build folder, and ``runs/signoff.csv`` holds
+its figures; a release run from a fresh clone passed too. Run 21 is
+release 1.4.
 
 From run 12 on, the flow's timing uses its own parasitics and the kit's
 cell library, which reads setup up to 0.23 ns slower than the older
