@@ -243,9 +243,11 @@ build and the release run's fresh clone gave these:
    dsr_typ.spef     239,293,079  b72d10e7effef96044ee9ea794f61215268c056757785333815581e11bffee53
    dsr_fast.spef    239,293,149  293a93920404ed2ca31dc2b49b462eee2944fdf7a2df3648de8e23e60fef4776
 
-The pins, the outline, the keep-out and the reserved Metal5 groups of
-the LEF are those of release 1.3. The integration reference describes
-each view and what the chip must do with it.
+The LEF's outline and the shapes of its 254 pins are those of release
+1.3; its pins' antenna figures and its obstructions follow the new
+routing, and the LEF check passes on the keep-out and the open Metal5
+groups. The integration reference describes each view and what the chip
+must do with it.
 
 Open items
 ----------
