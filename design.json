@@ -5,6 +5,7 @@
     "rtl/dsr_clock_gate.sv",
     "rtl/dsr_sync.sv",
     "rtl/dsr_reset_sync.sv",
+    "rtl/dsr_scan_enable.sv",
     "rtl/dsr_sram.sv",
     "rtl/dsr_front_end.sv",
     "rtl/dsr_line_buffer.sv",

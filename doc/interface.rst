@@ -35,14 +35,13 @@ Name                Dir    Width  Clock       Meaning
 ``ring_in_data``    in     48     ring_clk    ring frame from the previous node
 ``ring_out_valid``  out    1      ring_clk    ring frame valid
 ``ring_out_data``   out    48     ring_clk    ring frame to the next node
-``test_mode``       in     1      static      bypasses the reset synchronizers
-``scan_en``         in     1      both        scan shift, opens every clock gate
+``test_mode``       in     1      static      test operation, reset synchronizer bypass
+``scan_en``         in     1      core_clk    scan shift while ``test_mode`` is high
 ``scan_in``         in     8      see below   scan chain inputs
 ``scan_out``        out    8      see below   scan chain outputs
 ==================  =====  =====  ==========  ===========================================
 
 Scan chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``ring_clk``.
-In functional operation ``test_mode`` and ``scan_en`` are held low.
 
 Pixel streams
 -------------
@@ -233,3 +232,11 @@ A reset against a transfer has these outcomes:
   mixture. ``APPLIED`` shows whether the set was applied.
 * A commit accepted while the core is in reset is taken by the core after
   its release and applied at its first stripe start.
+
+Test controls
+-------------
+
+In functional operation the chip must hold ``test_mode`` low, and
+``scan_en`` can take any value and can toggle. In scan shift both must be
+held high. The block's behaviour in every combination of the two, capture
+included, is defined in the Doorframe-DSR specification, under Test mode.

@@ -345,14 +345,42 @@ unchanged.
 Test mode
 ---------
 
-With ``test_mode`` high the reset synchronisers are bypassed, so the reset
-ports drive the register resets directly, and the SRAMs are disabled while
-``scan_en`` is high. ``scan_en`` also opens every clock gate. Each gate is
-the kit's latch gate without a test input (sg13g2_lgcp_1), and its enable
-input takes the OR of the functional enable and ``scan_en``, so both pass
-through the latch, which is transparent while the clock is low. There are
-eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6
-hold the core domain and chain 7 the ring domain.
+The test controls are ``test_mode``, which selects test operation, and
+``scan_en``, which selects scan shift within it. A qualifier
+(``u_scan_enable``, one sg13g2_and2_1) forms the scan enable as
+``scan_en`` AND ``test_mode``. The qualified enable drives every user of
+scan: the test enables of the clock gates (the read registers' capture
+gates among them), the SRAM wrappers' disable and the SCE pins of the
+scan flops. ``test_mode`` itself drives only the bypass of the reset
+synchronisers. While ``test_mode`` is low, ``scan_en`` therefore has no
+effect, and a stuck or noisy ``scan_en`` pin cannot disturb the image.
+
+=============  ===========  ===========================  ==============  ===========  ==============  ==========
+``test_mode``  ``scan_en``  State                        Resets          Clock gates  SRAMs           Flops take
+=============  ===========  ===========================  ==============  ===========  ==============  ==========
+0              0            functional                   synchronised    own enables  read and write  D
+0              1            functional, scan_en ignored  synchronised    own enables  read and write  D
+1              0            capture                      from the ports  own enables  read and write  D
+1              1            shift                        from the ports  open         disabled        SCD
+=============  ===========  ===========================  ==============  ===========  ==============  ==========
+
+With ``scan_en`` high and ``test_mode`` low the block works as in
+functional operation, and ``scan_en`` can change on any cycle without
+effect. In capture the registers load as in functional operation, but the
+reset ports drive the register resets directly, past the synchronisers.
+In shift every clock gate stands open and every SRAM has A_MEN low. Each
+scan flop then takes its SCD input, which is the output of the flop
+before it in its chain, or ``scan_in[n]`` for the first flop of chain n.
+
+Each clock gate is the kit's latch gate without a test input
+(sg13g2_lgcp_1). Its enable input takes the OR of the functional enable
+and the qualified scan enable, so both pass through the latch, which is
+transparent while the clock is low.
+
+There are eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``.
+Chains 0 to 6 hold the core domain and chain 7 the ring domain. The
+chains are stitched in the layout, and ``scan_out[n]`` follows the last
+flop of chain n in every state, functional operation included.
 
 Size
 ----
@@ -421,6 +449,7 @@ Ports                             Clock              Outside (ns)  Modes
 ``scan_in[6:0]``,                 ``core_clk``       period / 4    func, shift
 ``scan_out[6:0]``
 ``scan_in[7]``, ``scan_out[7]``   ``ring_clk``       period / 4    func, shift
+``scan_en``                       ``core_clk``       period / 4    func
 ================================  =================  ============  ===========
 
 The west stream therefore leaves 7.8125 - 3.9 - 0.25 = 3.66 ns inside the
@@ -435,8 +464,11 @@ latency, and hold is not checked between the clocks. The handshake gives
 the data at least two synchroniser cycles of the receiving clock on top,
 so the bound keeps the data ahead of the synchronised request. The reset
 ports are bounded the same way, to one period of their own clock, and
-their release is timed at the synchronisers. ``scan_en`` and
-``test_mode`` are held at 0 in func and at 1 in shift.
+their release is timed at the synchronisers. In func ``test_mode`` is
+held at 0 and ``scan_en`` is left free, timed as a level from the core
+clock's side as in the table above. The paths from ``scan_en`` end at the
+qualifier, whose output is held low through ``test_mode``. In shift both
+test controls are held at 1.
 
 The block is one level, so flat timing across a hierarchy does not apply:
 sign-off times the whole layout at once.

@@ -24,6 +24,7 @@ module dsr #(
   output logic [47:0] ring_out_data
 );
 
+  logic               scan_enable;
   logic               core_reset_n;
   logic               ring_reset_n;
 
@@ -89,6 +90,13 @@ module dsr #(
   assign unused_scan_in = scan_in;
   assign scan_out = '0;
 
+  // scan enable, qualified by the test mode
+  dsr_scan_enable u_scan_enable (
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_enable (scan_enable)
+  );
+
   // resets
   dsr_reset_sync u_core_reset (
     .clk        (core_clk),
@@ -110,7 +118,7 @@ module dsr #(
   ) u_ring_node (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_reset_n),
-    .scan_en        (scan_en),
+    .scan_en        (scan_enable),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -125,7 +133,7 @@ module dsr #(
   dsr_regs u_regs (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_reset_n),
-    .scan_en        (scan_en),
+    .scan_en        (scan_enable),
     .reg_write      (reg_write),
     .reg_read       (reg_read),
     .reg_address    (reg_address),
@@ -143,7 +151,7 @@ module dsr #(
     .ring_rst_n  (ring_reset_n),
     .core_clk    (core_clk),
     .core_rst_n  (core_reset_n),
-    .scan_en     (scan_en),
+    .scan_en     (scan_enable),
     .held        (held),
     .offer_start (offer_start),
     .set_valid   (set_valid),
@@ -159,7 +167,7 @@ module dsr #(
   dsr_front_end u_front_end (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
-    .scan_en      (scan_en),
+    .scan_en      (scan_enable),
     .in_valid     (in_valid),
     .in_data      (in_data),
     .in_ready     (in_ready),
@@ -183,7 +191,7 @@ module dsr #(
     .clk               (core_clk),
     .rst_n             (core_reset_n),
     .test_mode         (test_mode),
-    .scan_en           (scan_en),
+    .scan_en           (scan_enable),
     .width             (width),
     .height            (height),
     .stripe_start      (stripe_start),
@@ -202,7 +210,7 @@ module dsr #(
   dsr_column_load u_column_load (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
-    .scan_en           (scan_en),
+    .scan_en           (scan_enable),
     .column_valid      (column_valid),
     .column_take       (column_take),
     .column_words      (column_words),
@@ -224,7 +232,7 @@ module dsr #(
   dsr_dilate u_dilate (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
-    .scan_en        (scan_en),
+    .scan_en        (scan_enable),
     .col_valid      (col_valid),
     .col_ready      (col_ready),
     .col_pad_column (col_pad_column),
@@ -246,7 +254,7 @@ module dsr #(
   dsr_tile u_tile (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
-    .scan_en      (scan_en),
+    .scan_en      (scan_enable),
     .iterations   (iterations),
     .column_valid (tile_valid),
     .column_ready (tile_ready),
@@ -266,7 +274,7 @@ module dsr #(
   dsr_output u_output (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
-    .scan_en    (scan_en),
+    .scan_en    (scan_enable),
     .emit_valid (emit_valid),
     .emit_data  (emit_data),
     .room_one   (room_one),
