@@ -16,6 +16,12 @@ input_pct = [0, 25]
 name = "scan_out*"
 output_pct = [0, 25]
 
+# scan enable, free in functional operation and timed like the scan inputs
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_pct = [0, 25]
+
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -39,10 +45,16 @@ name = "shift"
 sdc = ["constraints/dsr_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops and chains are put in after placement, and functional operation holds both test controls low"
+reason = "the scan flops and chains are put in after placement; functional operation holds test_mode low, and scan_en stays free because its qualifier then holds every scan enable low"
+
+# scan_en raised and toggled with test_mode low, against the locked cases
+[[extra_bench]]
+top = "dsr_scan_en_tb"
+files = ["tb/dsr_scan_en_tb.sv"]
+plusargs = ["+seed=1 +workload", "+seed=2", "+seed=3", "+seed=4", "+seed=5 +capture"]
 
 [[crossing]]
 scheme = "reset"
