@@ -16,7 +16,7 @@ CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FINAL_DEF ?= $(BUILD)/6_final.def
 FINAL_GDS ?= $(BUILD)/6_final.gds
 
-.PHONY: checks check-scan check-reset-x rule-report check-tm2
+.PHONY: checks check-scan check-reset-x check-scan-en check-scan-en-seen-failing rule-report check-tm2
 
 checks: check-scan check-reset-x rule-report check-tm2
 
@@ -54,6 +54,61 @@ check-reset-x: $(RESET_X_SOURCES) tb/dsr_reset_x_tb.sv
 	  > $(RESET_X_LOG) 2>&1; status=$$?; \
 	grep -E '^(reset X check|ERROR)' $(RESET_X_LOG); \
 	[ $$status -eq 0 ] && grep -q '^reset X check: PASS' $(RESET_X_LOG)
+
+# scan_en raised and toggled with test_mode low, on the RTL or on
+# SCAN_EN_NETLIST when given, once for each plusargs entry that the sign-off
+# configuration gives the testbench
+SCAN_EN_TB := tb/dsr_scan_en_tb.sv
+SCAN_EN_NETLIST ?=
+SCAN_EN_SOURCES ?= $(if $(SCAN_EN_NETLIST),$(SCAN_EN_NETLIST),$(CHECK_RTL))
+SCAN_EN_DIR ?= $(CHECKS_DIR)/scan_en/$(if $(SCAN_EN_NETLIST),$(basename $(notdir $(SCAN_EN_NETLIST))),rtl)
+SCAN_EN_RUNS := $(shell python3 -c 'import tomllib; benches = tomllib.load(open("signoff/dsr.toml", "rb")).get("extra_bench", []); print(" ".join(",".join(entry.split()) for bench in benches if bench["top"] == "dsr_scan_en_tb" for entry in bench["plusargs"]))')
+
+# A run's plusargs are joined by commas in SCAN_EN_RUNS, and its log is
+# named after them without the plus signs, as the sign-off names its runs.
+scan_en_run = $(SIM) --top dsr_scan_en_tb $(CELL_MODELS) $(SRAM_MODELS) $(1) $(SCAN_EN_TB) $$(echo $(2) | tr , ' ') > $(3) 2>&1
+
+check-scan-en: $(SCAN_EN_SOURCES) $(SCAN_EN_TB) signoff/dsr.toml
+	@[ -n "$(SCAN_EN_RUNS)" ] || { echo "scan_en check: no plusargs for dsr_scan_en_tb in signoff/dsr.toml"; exit 1; }
+	rm -rf $(SCAN_EN_DIR)
+	mkdir -p $(SCAN_EN_DIR)
+	@status=0; for run in $(SCAN_EN_RUNS); do \
+	  name=$$(echo $$run | tr -d +); log=$(SCAN_EN_DIR)/$$name.log; \
+	  $(call scan_en_run,$(SCAN_EN_SOURCES),$$run,$$log); code=$$?; \
+	  if [ $$code -eq 0 ] && [ "$$(grep -v '^$$' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "scan_en check: $$name PASS, $$(grep -m 1 '^seed ' $$log)"; \
+	  else \
+	    echo "scan_en check: $$name FAIL (exit $$code) $$(grep -m 1 '^ERROR ' $$log || grep -m 1 '^ERROR' $$log), see $$log"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# The testbench must fail on release 1.4, whose scan_en opens the clock
+# gates whatever test_mode is. Its RTL and file list are taken from git.
+SCAN_EN_OLD ?= c7b3522
+SCAN_EN_OLD_DIR ?= $(CHECKS_DIR)/scan_en/release_1.4
+
+check-scan-en-seen-failing: $(SCAN_EN_TB) signoff/dsr.toml
+	@[ -n "$(SCAN_EN_RUNS)" ] || { echo "scan_en seen failing: no plusargs for dsr_scan_en_tb in signoff/dsr.toml"; exit 1; }
+	@git merge-base --is-ancestor $(SCAN_EN_OLD) HEAD 2>/dev/null \
+	  || { echo "scan_en seen failing: commit $(SCAN_EN_OLD) of release 1.4 is not in this checkout's history"; exit 1; }
+	rm -rf $(SCAN_EN_OLD_DIR)
+	mkdir -p $(SCAN_EN_OLD_DIR)/source
+	git archive $(SCAN_EN_OLD) rtl design.json | tar -x -C $(SCAN_EN_OLD_DIR)/source
+	@sources=$$(cd $(SCAN_EN_OLD_DIR)/source && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
+	  | tr ' ' '\n' | sed 's|^|$(SCAN_EN_OLD_DIR)/source/|' | tr '\n' ' '); \
+	failed=; for run in $(SCAN_EN_RUNS); do \
+	  name=$$(echo $$run | tr -d +); log=$(SCAN_EN_OLD_DIR)/$$name.log; \
+	  $(call scan_en_run,$$sources,$$run,$$log); code=$$?; \
+	  if grep -q '^BENCH FAIL' $$log; then \
+	    failed="$$failed $$name"; echo "scan_en seen failing: $$name fails on release 1.4, $$(grep -m 1 '^ERROR ' $$log || grep -m 1 '^ERROR' $$log)"; \
+	  elif [ $$code -eq 0 ] && [ "$$(grep -v '^$$' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "scan_en seen failing: $$name passes on release 1.4"; \
+	  else \
+	    echo "scan_en seen failing: $$name ended without a verdict (exit $$code), see $$log"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "scan_en seen failing: PASS, release 1.4 failed$$failed"; \
+	else echo "scan_en seen failing: FAIL, the testbench passes release 1.4"; exit 1; fi
 
 # manufacturability rules on the final layout
 RULE_DEF ?= $(FINAL_DEF)
