@@ -85,9 +85,47 @@ $(BUILD)/6_recovered.odb: $(call stamp,$(BUILD)/6_eco.odb $(SETTINGS) flow/recov
 	$(call run_stage,flow/recover.tcl,6_recover)
 	grep -E '^(recover: |timing |routing violations|antenna violations|trunk )' $(LOGS)/6_recover.log
 
+# Release 1.4's routed layout, the start of the scan enable ECO, is rebuilt
+# from that release's RTL, constraints and design file, taken out of the
+# repository's history, with this checkout's flow. Its netlist and
+# parasitics must match the sums in flow/base.sha256, which release 1.4
+# recorded for its views (Release 1.4, section Hand-off views).
+BASE_COMMIT := c7b3522
+BASE_TREE := build/base
+BASE := $(BASE_TREE)/build/dsr
+BASE_FILES := Makefile flow scripts tools
+BASE_SOURCES := rtl constraints design.json
+
+.PHONY: base
+base: $(BASE_TREE)/base.ok
+
+$(BASE_TREE)/base.ok: FORCE
+	git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "base: release 1.4's commit $(BASE_COMMIT) is not in this checkout's history"; exit 1; }
+	mkdir -p $(BASE_TREE)
+	rm -rf $(addprefix $(BASE_TREE)/,$(BASE_FILES) $(BASE_SOURCES))
+	cp -a $(BASE_FILES) $(BASE_TREE)/
+	git archive $(BASE_COMMIT) $(BASE_SOURCES) | tar -x -C $(BASE_TREE)
+	env -u MAKEFLAGS -u MAKELEVEL -u BUILD_DIR -u FUNC_SDC -u FINAL_START $(MAKE) -C $(BASE_TREE) --no-print-directory final \
+	  BUILD=build/dsr FINAL_START=build/dsr/6_recovered.odb > $(BASE_TREE)/make.log 2>&1 \
+	  || { tail -n 30 $(BASE_TREE)/make.log; exit 1; }
+	cd $(BASE) && sha256sum -c $(CURDIR)/flow/base.sha256
+	touch $@
+
+$(BASE)/6_final.odb $(BASE)/scan_chains.txt $(BASE)/4_placed.def $(BASE)/1_synth.v: $(BASE_TREE)/base.ok ;
+
+# scan enable qualifier, put into release 1.4's routed layout
+$(BUILD)/6_scan_enable.odb: $(call stamp,$(BASE)/6_final.odb $(SETTINGS) flow/scan_enable.tcl $(SDC) $(SHIFT_SDC) $(ROUTE_HOOK))
+	export BASE_DB=$(BASE)/6_final.odb; $(call run_stage,flow/scan_enable.tcl,6_scan_enable)
+	grep -E '^(scan enable: |timing |routing violations|antenna violations|trunk )' $(LOGS)/6_scan_enable.log
+
+# The final stage starts from the ECO's database; a full implementation
+# sets FINAL_START to $(BUILD)/6_recovered.odb.
+export FINAL_START ?= $(BUILD)/6_scan_enable.odb
+
 FINAL := $(addprefix $(BUILD)/6_final,.odb .def .v .sdc .lef $(foreach corner,$(TIMING_CORNERS),_$(corner).spef))
 
-$(FINAL) &: $(call stamp,$(BUILD)/6_recovered.odb $(SETTINGS) flow/final.tcl $(SDC) $(SHIFT_SDC))
+$(FINAL) &: $(call stamp,$(FINAL_START) $(SETTINGS) flow/final.tcl $(SDC) $(SHIFT_SDC))
 	$(call run_stage,flow/final.tcl,6_final)
 	grep -E '^(timing |Design area)' $(LOGS)/6_final.log
 
@@ -223,8 +261,12 @@ handoff-sums: $(HANDOFF_LARGE)
 	$(PYTHON_EXE) scripts/release_sums.py $(HANDOFF_LARGE)
 
 # checks and pictures
-check-floorplan: $(BUILD)/4_placed.def $(BUILD)/scan_chains.txt $(BUILD)/1_synth.v
-	DEF=$(BUILD)/4_placed.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+# The ECO keeps release 1.4's placement and scan chains, so the floorplan
+# is checked on the base.
+PLACED_BUILD ?= $(BASE)
+
+check-floorplan: $(PLACED_BUILD)/4_placed.def $(PLACED_BUILD)/scan_chains.txt $(PLACED_BUILD)/1_synth.v
+	BUILD_DIR=$(PLACED_BUILD) DEF=$(PLACED_BUILD)/4_placed.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 picture: $(BUILD)/6_final.png
 density-picture: $(BUILD)/4_placed.png
@@ -237,16 +279,20 @@ $(BUILD)/6_final.png: $(call stamp,$(BUILD)/6_final.def scripts/routed_picture.p
 	  -rd out_file=$@ > $(LOGS)/6_picture.log 2>&1 || { grep -v '^Warning' $(LOGS)/6_picture.log | tail -n 20; rm -f $@; exit 1; }
 	grep '^picture:' $(LOGS)/6_picture.log
 
-$(BUILD)/4_placed.png: $(call stamp,$(BUILD)/4_placed.def scripts/layout_picture.tcl)
-	DEF=$(BUILD)/4_placed.def QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui scripts/layout_picture.tcl
+$(BUILD)/4_placed.png: $(call stamp,$(PLACED_BUILD)/4_placed.def scripts/layout_picture.tcl)
+	DEF=$(PLACED_BUILD)/4_placed.def QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui scripts/layout_picture.tcl
 
 outline: $(BUILD)/1_synth.v
 	NETLIST=$(BUILD)/1_synth.v $(PNR) scripts/outline.tcl
 
 # routed layout against the landing rules
+# The last routing stage is the ECO's; a full implementation sets
+# ROUTE_STAGE to 6_recover.
+ROUTE_STAGE ?= 6_scan_enable
+
 check-route: $(BUILD)/6_final.odb
-	DATABASE=$(BUILD)/6_recovered.odb ROUTE_LOG=$(LOGS)/6_recover.log TIMING_LOG=$(LOGS)/6_final.log \
-	  ROUTE_DRC=$(BUILD)/reports/6_recover_drc.rpt $(PNR) scripts/check_route.tcl > $(LOGS)/check_route.log 2>&1; \
+	DATABASE=$(FINAL_START) ROUTE_LOG=$(LOGS)/$(ROUTE_STAGE).log TIMING_LOG=$(LOGS)/6_final.log \
+	  ROUTE_DRC=$(BUILD)/reports/$(ROUTE_STAGE)_drc.rpt $(PNR) scripts/check_route.tcl > $(LOGS)/check_route.log 2>&1; \
 	  status=$$?; grep -vE '^(\[|read |generated-by)' $(LOGS)/check_route.log; exit $$status
 
 # track crossings for a via stack at the trunk pins and at every clock
@@ -283,23 +329,28 @@ SIGNOFF_ARGS ?=
 
 .PHONY: all ci early signoff bench-groups check-route
 
-all: gds views picture handoff
+# The sign-off compares the layout with the synthesized netlist of the
+# current RTL, which the ECO does not start from.
+all: $(SYNTH_NETLIST) gds views picture handoff
 
 bench-groups:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
-early: $(BUILD)/4_placed.def
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/4_placed.def
+early: $(PLACED_BUILD)/4_placed.def
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_BUILD)/4_placed.def
 
 # every landing: the function groups, the flow at full size through
-# detailed routing and extraction, the placed design's constraints, the
-# routed design's rules and the last netlist's equivalence
+# detailed routing and extraction (release 1.4 rebuilt, then the ECO), the
+# placed design's constraints, the routed design's rules, the last
+# netlist's equivalence and the scan enable testbench on it
 ci: bench-groups
 	$(MAKE) check-line-buffer check-line-buffer-seen-failing
 	$(MAKE) clock-gate-equivalence
 	$(MAKE) final
 	$(MAKE) check-floorplan check-route early
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/6_final.v
+	$(MAKE) check-scan-en SCAN_EN_NETLIST=$(BUILD)/6_final.v
+	$(MAKE) check-scan-en-seen-failing
 
 # the whole sign-off of a clean build, then the project's own checks; every
 # step runs, and the target fails if any of them failed
@@ -314,7 +365,14 @@ signoff: all
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) clock-gate-equivalence || status=1; \
 	$(MAKE) check-line-buffer check-line-buffer-seen-failing || status=1; \
+	for netlist in "" $(SYNTH_NETLIST) $(BUILD)/6_final.v; do \
+	  $(MAKE) check-scan-en SCAN_EN_NETLIST=$$netlist || status=1; \
+	done; \
+	$(MAKE) check-scan-en-seen-failing || status=1; \
 	exit $$status
+
+# the scan chains that the ECO keeps
+SCAN_CHAINS ?= $(BASE)/scan_chains.txt
 
 include tools/checks.mk
 include tools/line_buffer.mk

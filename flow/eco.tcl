@@ -33,43 +33,6 @@ proc extract_and_report {stem} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 }
 
-# Ports that meet anything but buffers: an input whose loads are not all
-# buffers, or an output whose driver is not one. Clock ports feed the
-# root buffers of their trees, and the test controls are held by case
-# analysis in every mode, as port buffering leaves them.
-proc unbuffered_ports {} {
-  set block [ord::get_db_block]
-  set skipped $::test_control_ports
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend skipped [get_full_name $source]
-    }
-  }
-  set ports {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getName] in $skipped || [$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set cells 0
-    set buffered 1
-    foreach iterm [$net getITerms] {
-      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-        continue
-      }
-      incr cells
-      if {![regexp $::port_buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
-        set buffered 0
-      }
-    }
-    if {$cells == 0 || !$buffered} {
-      lappend ports [$bterm getName]
-    }
-  }
-  return $ports
-}
-
 puts "eco: before"
 extract_and_report $build_dir/6_eco_before
 
@@ -79,7 +42,7 @@ protect_trunk_loads [trunks_above_layers]
 
 # port buffers
 set port_buffers {}
-foreach port [unbuffered_ports] {
+foreach port [unbuffered_ports $test_control_ports] {
   set buffer [insert_buffer -buffer_cell $port_buffer -net $port \
     -buffer_name ${port}_port -net_name ${port}_port]
   lappend port_buffers $buffer
@@ -117,4 +80,5 @@ write_db $build_dir/6_eco.odb
 
 puts "eco: after"
 extract_and_report $build_dir/6_eco_after
-puts "eco: ports without a buffer: [llength [unbuffered_ports]] [unbuffered_ports]"
+set unbuffered [unbuffered_ports $test_control_ports]
+puts "eco: ports without a buffer: [llength $unbuffered] $unbuffered"

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set_thread_count $late_thread_count
 
-read_db $build_dir/6_recovered.odb
+read_db $::env(FINAL_START)
 read_corners
 set ::clock_tree_built 1
 read_sdc $func_sdc

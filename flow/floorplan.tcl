@@ -154,7 +154,30 @@ foreach {plain scan} $scan_pairs {
   set twin($plain) [$db findMaster $scan]
   set is_scan($scan) 1
 }
+# The SCE pins take the qualified scan enable: the output of the kit's AND
+# cell that joins the scan_en and test_mode port nets. A netlist without
+# one (release 1.4) takes the port net.
 set scan_enable [[$block findBTerm scan_en] getNet]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+foreach iterm [$scan_enable getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne $scan_enable_cell} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] eq $test_mode_net} {
+      set qualifier $inst
+    }
+  }
+}
+if {[info exists qualifier]} {
+  foreach pin [$qualifier getITerms] {
+    if {[$pin isOutputSignal]} {
+      set scan_enable [$pin getNet]
+    }
+  }
+}
+puts "scan enable of the scan flops: [$scan_enable getName]"
 set flops {}
 foreach inst [$block getInsts] {
   if {[info exists twin([[$inst getMaster] getName])]} {

@@ -405,7 +405,52 @@ set port_buffer sg13g2_buf_2
 # cell, placed between the failing pins.
 set macro_input_buffer sg13g2_buf_4
 set test_control_ports {scan_en test_mode}
+# Release 1.5's functional mode leaves scan_en free, so only test_mode
+# stays held in every mode. The scan enable ECO puts in the qualifier
+# under the name that synthesis gives it.
+set held_test_controls {test_mode}
+set scan_enable_cell sg13g2_and2_1
+set scan_enable_instance u_scan_enable.u_cell
+set scan_enable_net scan_enable
 set port_buffer_pattern {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_[0-9]+)$}
+
+# Ports that meet anything but buffers: an input whose loads are not all
+# buffers, or an output whose driver is not one. Clock ports feed the
+# root buffers of their trees, and the test controls that are held by
+# case analysis in every mode are left out, as port buffering leaves them.
+proc unbuffered_ports {held_controls} {
+  set block [ord::get_db_block]
+  set skipped $held_controls
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend skipped [get_full_name $source]
+    }
+  }
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $skipped || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set cells 0
+    set buffered 1
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      incr cells
+      if {![regexp $::port_buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 0
+      }
+    }
+    if {$cells == 0 || !$buffered} {
+      lappend ports [$bterm getName]
+    }
+  }
+  return $ports
+}
+
 set antenna_ratio_margin 10
 
 # Trunk nets with wire above their top layer. The detailed router cures an

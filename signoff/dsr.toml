@@ -106,3 +106,12 @@ built = "build/dsr/handoff/dsr_shift.sdc"
 [[rebuilt]]
 committed = "handoff/rule_report.txt"
 built = "build/dsr/handoff/rule_report.txt"
+
+# Release 1.5 is an ECO on release 1.4's routed layout, rebuilt by make
+# base. The ECO adds the scan_en port buffer and the qualifier, and takes
+# out three fillers in the sites that they fill. The check counts neither
+# an added cell nor a filler as a change to placement, so no name is
+# listed under except: each one listed failed as matching no change.
+[frozen]
+start = "build/base/build/dsr/6_final.def"
+keep = ["placement", "pins", "pin_order", "outline"]
