@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import bisect
 import os
 import re
@@ -234,6 +235,7 @@ def main():
     tolerance = args.tolerance_ps / 1000
     compared = 0
     worst = {}
+    pathless = []
     for port, entry in sorted(figures["constraints"].items()):
         pin = pins.get(port)
         if not check(pin is not None, f"the timer times port {port}, which the Liberty lacks"):
@@ -246,6 +248,13 @@ def main():
             if "sdf_cond" in timing.attributes:
                 kind = f"{kind} early"
             arcs[kind] = timing
+        # An input whose paths all end at a cell held by case analysis has
+        # a port delay but no timed path, and must have no check arc.
+        if "setup_slack" in entry and math.isinf(entry["setup_slack"]) and math.isinf(entry["hold_slack"]):
+            if check(not {"setup_rising", "hold_rising"} & set(arcs),
+                     f"port {port}: the timer has no path from it, but the Liberty has a check arc to {entry['clock']}"):
+                pathless.append(port)
+            continue
         if "setup_slack" in entry:
             # checks carry the constraints' derates, like the model
             rows = [("setup_rising", entry["period"] - entry["setup_slack"], max),
@@ -284,6 +293,8 @@ def main():
     if derated:
         print(f"  clock to output: the constraints' derates add {min(derated) * 1000:.1f} to "
               f"{max(derated) * 1000:.1f} ps in the timer, which the Liberty leaves to the chip")
+    if pathless:
+        print(f"  ports with a port delay but no timed path, and no check arc: {', '.join(pathless)}")
     untimed = sorted(set(pins) - set(figures["constraints"]))
     print(f"  arcs compared: {compared}, on {len(figures['constraints'])} ports; "
           f"ports without a port delay, not compared: {', '.join(untimed)}")
