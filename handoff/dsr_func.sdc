@@ -3,9 +3,7 @@ create_clock -name core_clk -period 7.8125 [get_ports {core_clk}]
 create_clock -name ring_clk -period 40.0 [get_ports {ring_clk}]
 
 # test controls
-# Scan is off in functional operation, so the clock gates take only their own enables and the SRAMs stay enabled.
-set_case_analysis 0 [get_ports {scan_en}]
-# Functional operation releases the resets through their synchronisers, never through the test bypass.
+# Functional operation holds test_mode low: the resets are released through their synchronisers, never through the test bypass, and the scan enable's qualifier holds the clock gates' test enables and the SRAMs' scan disable off.
 set_case_analysis 0 [get_ports {test_mode}]
 
 # clock margins
@@ -73,3 +71,7 @@ set_false_path -hold -from [get_clocks {ring_clk}] -to [get_clocks {core_clk}]
 set_max_delay -ignore_clock_latency 40.0 -from [get_clocks {core_clk}] -to [get_clocks {ring_clk}]
 # The clocks are unrelated, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks {core_clk}] -to [get_clocks {ring_clk}]
+
+# scan_en is left free in functional operation, where it has no effect. It is timed as a level from the core clock's side, as in the layout flow; its paths end at the qualifier, whose output test_mode holds.
+set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[3].g_row[1].g_filled.filled_q$_DFF_P_/CLK}] -max 1.953125 [get_ports {scan_en}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[3].g_row[1].g_filled.filled_q$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_en}]
