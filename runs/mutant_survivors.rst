@@ -208,3 +208,72 @@ bench figures               2, 3.5063, 2.2122, 63990
 
 The line buffer's own testbench (``make check-line-buffer``) does not
 count here, because the sign-off takes only benches of the top.
+
+The scan enable qualifier
+-------------------------
+
+Release 1.5 adds the qualifier (``rtl/dsr_scan_enable.sv``, one kit AND
+cell) and the second testbench, ``tb/dsr_scan_en_tb.sv``, which the
+sign-off counts for mutants outside a release. ``signoff run
+signoff/dsr.toml --only frozen,size,equiv,rtl,structure,crossings,gatesim,bench,coverage,mutants``
+on the trial build of run 22, with a folder of its own, drew new numbers:
+mutants 20 and 21 are 19 and 20 above, and 14 lies in the qualifier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 24 34
+
+   * - Mutant
+     - Change
+     - Answer
+     - Evidence
+   * - 10 (all)
+     - ``dsr_sram.sv:20``: ``test_mode`` stuck at 1 in
+       ``test_mode && scan_en``, the SRAM disable of
+       ``u_line_buffer.g_buffer[5]``
+     - equivalent (below)
+     - The wrapper's ``scan_en`` is now the qualified enable.
+   * - 14 (all)
+     - ``dsr_scan_enable.sv:11``: ``scan_en`` stuck at 1 at pin A of
+       ``u_scan_enable.u_cell``
+     - caught by ``+seed=5 +capture`` of the second testbench
+     - It acts only with ``test_mode`` high, so the locked testbench
+       cannot see it.
+   * - 20 (all)
+     - ``dsr_tile.sv:156``: ``column_pad[8]`` stuck at 1 in
+       ``!column_pad[r]``, the present flag of ``half_flags`` at
+       position 7, row 8
+     - equivalent (above, mutants 19 and 20)
+     - Same bit as 19 of the earlier draws.
+   * - 21 (all)
+     - ``dsr_tile.sv:165``: position 8, row 10, raw bit of the shift by
+       W/2 stuck at 0
+     - equivalent (above)
+     - Same bit as 20 of the earlier draws.
+
+Mutant 10 turns the SRAM wrapper's macro enable ``(read || write) &&
+!(test_mode && scan_en)`` into ``(read || write) && !scan_en``. The
+wrapper's ``scan_en`` input is now the qualifier's output, ``scan_en``
+AND ``test_mode`` at the ports, so ``test_mode && scan_en`` equals
+``scan_en`` there and the mutant changes nothing in any state. The
+sign-off's proof cuts out instances, the qualifier's kit cell among
+them, and so takes the wrapper's input as free and cannot show this. In
+release 1.4 the same mutant showed with ``scan_en`` high and
+``test_mode`` low, where no output was defined; that state is now the
+functional one, and the mutant acts as the RTL there.
+
+==========================  ==============================  ==============================
+Figure                      Two-ring line buffer            Scan enable qualifier
+==========================  ==============================  ==============================
+all, both testbenches       --                              27 of 30, 1 equivalent
+all, locked testbench       27 of 30, 1 equivalent          26 of 30, 1 equivalent
+control                     20 of 20, 1 equivalent          20 of 20, 1 equivalent
+survivors                   10, 19, 20                      10, 20, 21; 14 too with the
+                                                            locked testbench alone
+coverage                    497 of 497 lines, 167 of 167    100 % of lines and branches
+                            branches                        by the locked testbench
+bench figures               2, 3.5063, 2.2122, 63990        2, 3.5063, 2.2122, 63990
+==========================  ==============================  ==============================
+
+At a release the sign-off counts the locked testbench alone, which
+leaves mutant 14 as a fourth survivor there.
