@@ -7,7 +7,7 @@ the change stated in the plan and the specification, and each has a test or
 run that covers it. Bench runs are named by their ``+test`` argument, and
 cases are the files of the same name in ``tests/cases``. Flow and
 sign-off figures are those of the run that each row names, and the
-current layout is run 21, release 1.4 (``runs/index.rst``).
+current layout is run 22, release 1.5 (``runs/index.rst``).
 
 Findings
 --------
@@ -415,3 +415,104 @@ the figures, and run 21 is the release (Runs, whole sign-off of run 21).
      - The first global route of every trial and run (Runs, runs 18 to
        20): run 21's, built again by the whole sign-off and the release
        run, leaves 1 edge. The router left no violation.
+
+Release 1.5
+-----------
+
+Release 1.4 left one state of the test controls undefined. With
+``scan_en`` high and ``test_mode`` low every clock gate opened and every
+gated register loaded in every cycle, and the specification gave no
+output there. The mutant check found it: its mutant 10, the SRAM
+disable without ``test_mode``, shows only in that state (the mutant
+survivors record). Release 1.5 defines it: while ``test_mode`` is low,
+``scan_en`` has no effect. One qualifier, ``scan_en`` AND ``test_mode``,
+replaces ``scan_en`` at every user, and the layout is an ECO on release
+1.4's routed database (run 22). DR-26 to DR-30 were found when that
+change was planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-26
+     - high
+     - With the RTL and the functional SDC changed in place and no
+       netlist or database committed, ``make all`` in an empty build
+       folder synthesizes the new RTL and lays out a new design, not run
+       21. Dropping the case analysis on ``scan_en`` alone changes port
+       buffering and repair, the ECO lands on a base that already has the
+       qualifier, and nothing compares it with run 21.
+     - ``make base`` rebuilds release 1.4 from its commit's RTL,
+       constraints and design file, out of the repository's history, and
+       checks its netlist and slow and fast parasitics against the sums
+       that release 1.4 recorded. A checkout without that history stops
+       there with a message. The ECO stage starts from that base, and the
+       sign-off's frozen check compares the final layout with the base's
+       DEF, keeping placement, pins, pin order and outline.
+     - Two base builds in an empty folder, with release 1.4's flow and
+       with this one, both equal to release 1.4's sums, and the base of
+       the whole sign-off (Runs, run 22). The frozen check: 2 cells
+       added, none removed, resized or moved, 4 nets rerouted (Runs,
+       whole sign-off of run 22).
+   * - DR-27
+     - high
+     - Run 21 has no port buffer on ``scan_en`` or ``test_mode``: both
+       are held by case analysis in every mode, and the ECO stage skips
+       the test controls. Once the functional mode leaves ``scan_en``
+       free, a qualifier hung on the raw port fails the sign-off's
+       electrical check for a buffer at each switching port.
+     - The ECO adds a port buffer on ``scan_en`` ahead of the qualifier.
+       Its port check skips only ``test_mode``, which stays held in both
+       modes and feeds the qualifier from its port net.
+     - The ECO stage's port check, 0 ports without a buffer, and the
+       sign-off's electrical check, 19 of 19 (Runs, run 22 and whole
+       sign-off of run 22).
+   * - DR-28
+     - medium
+     - The scan stage connected every SCE pin to the ``scan_en`` port
+       net by name, and the equivalence job and the sign-off's
+       ``[[inserted]]`` entry held both test controls at 0. A later full
+       implementation would leave all 10,320 scan flops on the raw port,
+       and an ECO that moved only part of the tree would pass both.
+     - The scan stage finds the qualifier's output by query and falls
+       back to the port net only where the netlist has no qualifier. The
+       equivalence job and ``[[inserted]]`` hold only ``test_mode`` at 0,
+       so ``scan_en`` is free in every proof.
+     - The scan stage on the base (the port net, release 1.4's sums) and
+       on the new synthesized netlist (the qualifier's output). The
+       equivalence job on the synthesized and final netlists, and the
+       sign-off's equiv, rtl and gatesim checks with ``scan_en`` free.
+       The second testbench on the RTL and both netlists, and its failure
+       on release 1.4's RTL and final netlist (Runs, run 22).
+   * - DR-29
+     - medium
+     - The locked testbench already has twelve runs, so the new test is
+       a second testbench, which the sign-off counts for mutants but not
+       at a release. A qualifier written as an operator draws mutants
+       that act only with ``test_mode`` high (its ``scan_en`` input stuck
+       at 1, its output stuck at 0), which a test with ``test_mode`` low
+       never exercises.
+     - The qualifier is a kit AND cell in a wrapper, as the clock gate
+       and the reset bypass are, so synthesis keeps it as one cell ahead
+       of the tree. The second testbench has a capture run, with
+       ``test_mode`` high and ``scan_en`` low, which catches the stuck
+       input. The release's count is stated as the locked testbench's.
+     - The sign-off's mutant check with both testbenches, 27 of 30 and
+       20 of 20, and with the locked one alone, 26 of 30 and 20 of 20;
+       the mutant survivors record.
+   * - DR-30
+     - medium
+     - Free sites beside a scan flop or a four-input cell are the empty
+       sites that the padding rule keeps, and the rule report counts a
+       filler-only site as empty. A qualifier or port buffer legalized
+       there gives padding violations, which must be zero.
+     - Only the two new cells are legalized, into windows of fillers
+       alone with one more filler site on each side, with every other
+       cell locked, and the stage stops if either moves.
+     - The rule report on the ECO'd layout: 0 padding violations (Runs,
+       run 22 and whole sign-off of run 22).

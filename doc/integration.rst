@@ -9,8 +9,8 @@ chip needs for that. Ports, registers and transfer rules are defined in
 the Doorframe-DSR interface document, and the block's function in the
 Doorframe-DSR specification.
 
-Every figure below is from run 21, the layout of release 1.4, and its
-whole sign-off (Runs, whole sign-off of run 21). The views are rebuilt
+Every figure below is from run 22, the layout of release 1.5, and its
+whole sign-off (Runs, whole sign-off of run 22). The views are rebuilt
 from a later layout with ``make handoff``, and the figures then change
 with it.
 
@@ -41,18 +41,18 @@ File                    Committed   Contents
 ======================  ==========  ===================================================
 
 ``make handoff-sums`` prints the size and SHA-256 sum of each view that is
-not committed, for the release notes. Those of run 21, which repeat on
+not committed, for the release notes. Those of run 22, which repeat on
 every clean build:
 
 .. code-block:: text
 
    file                   bytes  sha256
-   dsr.gds          176,805,566  fca8e309a7f9e8621e0b6e53fda46ea58ee2d8c4769e4cf6afb525c135604457
-   dsr.v             30,008,060  c0b14d56ab785dbfe68e0fbbb11e8130698f11d1ec7c9fba2c8cb6b00c598cd1
-   dsr_pg.v          33,520,360  58d3793177ef7efd63637e63693aa91e825f5c5dff1de835b04aeb1919efc405
-   dsr_slow.spef    239,293,149  731c881e0bb0ee91a211750ccc6157f814983ffd9cadda891b8bb26f7c4761f6
-   dsr_typ.spef     239,293,079  b72d10e7effef96044ee9ea794f61215268c056757785333815581e11bffee53
-   dsr_fast.spef    239,293,149  293a93920404ed2ca31dc2b49b462eee2944fdf7a2df3648de8e23e60fef4776
+   dsr.gds          176,808,166  63ad42ca4d5f208f9111bf20537bcc33ff0f9bdcc917536c27cd536f6f7a5317
+   dsr.v             30,008,267  d9184c8cf5aa4281e6d4f0b6824b990edb5a38976d990ff298060c8a3aa51e5e
+   dsr_pg.v          33,520,627  b20d49f54d03c1b24c2768bf084af0e10f7999a785d74ef18b6327e5ff088d2e
+   dsr_slow.spef    239,298,953  6975e23d2aa6802160aacc992d761ccaeeed0601c93c15981b3adf0168996a55
+   dsr_typ.spef     239,298,883  77dbb6fbb722adef6b22ed97c8515f08f165b7daeed789aae6ba63e013b4a09c
+   dsr_fast.spef    239,298,953  9561951a8f35392ed50d3da1e34df4ccac4fd8ee8b22ad2612f221c4e2690210
 
 Outline and keep-out
 --------------------
@@ -133,7 +133,7 @@ Clocks
 
 ``core_clk`` runs at 128 MHz in functional operation and ``ring_clk`` at
 25 MHz. In scan shift both run at 25 MHz. The two clocks are asynchronous.
-The figures below are the sign-off's clock check of run 21, with the mean
+The figures below are the sign-off's clock check of run 22, with the mean
 insertion delay of the registers that sit on port paths and the spread
 around it.
 
@@ -168,13 +168,12 @@ setting before it accepts the first input word.
 Test mode and scan
 ------------------
 
-``test_mode`` and ``scan_en`` are held low in functional operation. With
-``test_mode`` high the reset ports drive the register resets directly,
-past the synchronisers. ``scan_en`` high shifts every chain, opens every
-clock gate (it is ORed into each gate's enable ahead of the latch) and
-disables the SRAMs. There are eight chains from ``scan_in[n]`` to
-``scan_out[n]``, with the registers in the order of the layout's chain
-list.
+The levels that the chip must hold on ``test_mode`` and ``scan_en`` in
+each mode are given in the Doorframe-DSR interface, under Test controls,
+and the block's behaviour in each combination of them in the
+Doorframe-DSR specification, under Test mode. There are eight chains from
+``scan_in[n]`` to ``scan_out[n]``, with the registers in the order of the
+layout's chain list.
 
 =======  =========  ========  ======================
 Chain    Clock      Length    Pins
@@ -208,13 +207,15 @@ Ports                                  Dir  Clock     func (ns)  shift (ns)
 ``scan_out[6:0]``                      out  core_clk  1.953125   10.0
 ``scan_in[7]``                         in   ring_clk  10.0       10.0
 ``scan_out[7]``                        out  ring_clk  10.0       10.0
+``scan_en``                            in   core_clk  1.953125   held
 ``core_rst_n``                         in   none      7.8125     40.0
 ``ring_rst_n``                         in   none      40.0       40.0
 =====================================  ===  ========  =========  ==========
 
-The minimum delay of every port is 0 ns, and ``scan_en`` and
-``test_mode`` are held at 0 in func and at 1 in shift. The reset rows are
-maximum delays from the port that ignore clock latency.
+The minimum delay of every port is 0 ns. The functional SDC holds
+``test_mode`` at 0 and leaves ``scan_en`` free with its input delay from
+the table, and the shift SDC holds both at 1. The reset rows are maximum
+delays from the port that ignore clock latency.
 
 The budgets count from the mean clock arrival at the block's registers, so
 the chip's clock must reach the block's pin one insertion delay ahead of
@@ -249,7 +250,7 @@ Each Liberty view is one cell, ``dsr``, written from the final layout with
 its extracted parasitics at that corner, one corner a session. Setup and
 hold constraints at the input pins include the block's 5 % on-chip
 variation derates. Clock-to-output delays do not, so the chip's own cell
-derate applies to them once. At run 21 the derates add 31 to 163 ps to a
+derate applies to them once. At run 22 the derates add 31 to 163 ps to a
 clock-to-output path, depending on corner and port. The model's load axis
 counts the output pin's own capacitance. The block's exceptions that name
 ``-to`` or ``-through`` are left out of the model, which can make the
@@ -264,7 +265,7 @@ transition and every output's load within that limit, which an
 sg13g2_buf_4 driver and the 10 fF load of the constraints meet by far.
 
 The project's Liberty check compares every port arc of each view with the
-timer on the same database at the same corner, and allows 5 ps. At run 21
+timer on the same database at the same corner, and allows 5 ps. At run 22
 every view lies within 2.6 ps of the timer (setup within 1.1 ps, clock to
 output within 2.6 ps, hold within 0.01 ps).
 
@@ -279,8 +280,10 @@ Left to the chip
   reserved Metal5 groups.
 * Driving every input with a cell no weaker than sg13g2_buf_4, and the
   clock and reset sequences above.
+* Holding the test controls at the levels of each mode (Doorframe-DSR
+  interface, Test controls).
 
-The block's rule report (``rule_report.txt``) passes at run 21: every
+The block's rule report (``rule_report.txt``) passes at run 22: every
 clock trunk lies on Metal4 and Metal5, and the padding and the reserved
 Metal5 groups are clear.
 

@@ -630,4 +630,6 @@ The RTL is frozen at commit ``aa96af0``, with the die outline of
 sign-off measures it). From then on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. The clock gate
 wrapper changed after the freeze for the trunk rule (Doorframe-DSR design
-review, DR-18).
+review, DR-18), the line buffer for its SRAM power (DR-21), and the scan
+enable gained its qualifier for the state that the mutant check found
+undefined (DR-26 to DR-30).

@@ -52,6 +52,10 @@ side 30 %     Global route congestion     global route    -2.110    -7.48     -0
 21, check     Whole sign-off of run 20    sign-off slack  0.294     0         0.093     --        --     63 %
 21, sign-off  Whole sign-off of run 21    sign-off        0.294     0         0.093     --        --     63 %
 21, release   Whole sign-off of run 21    release         0.294     0         0.093     --        --     63 %
+22            Run 22: scan enable ECO     final           0.118     0         0.080     1         0      63 %
+22, check     Run 22: scan enable ECO     sign-off        0.294     0         0.093     --        --     63 %
+22, sign-off  Whole sign-off of run 22    sign-off        0.294     0         0.093     --        --     63 %
+22, release   Whole sign-off of run 22    release         0.294     0         0.093     --        --     63 %
 ============  ==========================  ==============  ========  ========  ========  ========  =====  ======
 
 The trial's slack is that of cells alone, without wires. The sign-off row
@@ -80,14 +84,22 @@ sign-off passed in an empty build folder, and ``runs/signoff.csv`` holds
 its figures; a release run from a fresh clone passed too. Run 21 is
 release 1.4.
 
+Run 22 is no new layout: it is release 1.4's routed database, rebuilt
+from that release's commit, with the scan enable qualifier and a port
+buffer put in by an ECO stage (DR-26 to DR-30). Its first global route
+is release 1.4's. Its row "check" is the sign-off's slack, electrical,
+frozen, logic and function checks on the trial build (Runs, run 22).
+Run 22 is release 1.5.
+
 From run 12 on, the flow's timing uses its own parasitics and the kit's
 cell library, which reads setup up to 0.23 ns slower than the older
 revision that the sign-off reads (the parasitics correlation record).
 
-``runs/signoff.csv`` holds the figures of the whole sign-off of run 17.
+``runs/signoff.csv`` holds the figures of the whole sign-off of run 22.
 The sign-off command wrote it (``--record``), and its record check
-compares later runs with it. The mutants that survived that run are
-treated in the record of mutant survivors.
+compares later runs with it; the whole sign-offs of runs 17 and 21
+wrote it before. The mutants that survive are treated in the record of
+mutant survivors.
 
 The project's own layout checks, the rule report and the TopMetal2
 check, were seen failing on copies of the final layouts of runs 10, 11,

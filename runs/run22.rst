@@ -1,5 +1,5 @@
-Run 22: the scan enable ECO
-===========================
+Run 22: scan enable ECO
+=======================
 
 Release 1.5 qualifies ``scan_en`` by ``test_mode`` (DR-26 to DR-30).
 The RTL gains one kit AND cell, and the layout is not built again: the
