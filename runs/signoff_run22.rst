@@ -102,6 +102,19 @@ RTL, the synthesized netlist and the final netlist among them:
    scan_en check: seed=1,workload PASS ... seed=5,capture PASS  (RTL, synthesized, final)
    scan_en seen failing: PASS, release 1.4 failed seed=1,workload seed=2 seed=3 seed=4
 
+Release run
+-----------
+
+A fresh clone built run 22 with ``make all`` at ``412fd57`` in an empty
+build folder (16 min), with the final DEF and the large hand-off views
+of the whole run byte for byte, and then ran ``make signoff
+SIGNOFF_ARGS=--release`` at ``fd2f784`` (19:40 to 20:22). It ended
+``SIGNOFF PASS dsr: 32 passed; not applicable: levels, faults``, with
+the record check at 19 of 19 against this run's figures, the mutant
+check at 26 of 30 and 20 of 20 on the locked testbench alone, and the
+DRC without the extra rules, as the command runs it above 10,000 cells.
+Every one of the project's own checks passed, and the target exited 0.
+
 Against run 21
 --------------
 
