@@ -35,6 +35,7 @@ module dsr_cfg_cdc (
   logic             offer_acknowledge;
   logic             offer_capture;
   logic             wants_set;
+  logic             core_running;
   logic             shadow_clk;
   logic             status_request;
   logic             status_acknowledge_synced;
@@ -111,8 +112,21 @@ module dsr_cfg_cdc (
     end
   end
 
+  // the request for a set rises a cycle after the release. raised in reset,
+  // it would draw an offer that the core cannot take until the release, and
+  // the offer would keep the crossing busy and drop every commit meanwhile.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      wants_set <= 1'b0;
+    end else if (!core_running) begin
       wants_set <= 1'b1;
     end else if (offer_capture) begin
       wants_set <= 1'b0;
