@@ -24,6 +24,9 @@ module dsr_ring_node #(
   logic       serving;
   logic [1:0] command;
   logic       addressed;
+  logic [47:0] forwarded;
+  logic        answered;
+  logic [31:0] read_data;
 
   // no gated bank in the node
   logic unused_scan_en;
@@ -43,14 +46,16 @@ module dsr_ring_node #(
   assign reg_address = ring_in_data[39:32];
   assign reg_write_data = ring_in_data[31:0];
 
-  // forwarding register, without reset
+  // forwarding registers, without reset. ring_rst_n is asserted
+  // asynchronously and reaches reg_read, so a single flop takes the decision
+  // to answer, and every response bit is selected by it after the registers.
   always_ff @(posedge ring_clk) begin
     ring_out_valid <= ring_in_valid;
-    if (reg_read) begin
-      ring_out_data <= {COMMAND_RESPONSE, ring_in_data[45:32], reg_read_data};
-    end else begin
-      ring_out_data <= ring_in_data;
-    end
+    forwarded <= ring_in_data;
+    answered <= reg_read;
+    read_data <= reg_read_data;
   end
+
+  assign ring_out_data = answered ? {COMMAND_RESPONSE, forwarded[45:32], read_data} : forwarded;
 
 endmodule
