@@ -41,6 +41,10 @@ Name                Dir    Width  Clock       Meaning
 ``scan_out``        out    8      see below   scan chain outputs
 ==================  =====  =====  ==========  ===========================================
 
+Either clock may run slower than rated, with ``core_clk`` at most eight
+times ``ring_clk``. Bounds given in ``ring_clk`` cycles hold at the rated
+frequencies.
+
 Scan chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``ring_clk``.
 
 Pixel streams
@@ -49,18 +53,19 @@ Pixel streams
 Both streams follow the same rules. A word is transferred on a rising edge
 of ``core_clk`` at which valid and ready are both high. The source must not
 make valid depend on ready. Once valid is high, it stays high and the data
-is held unchanged until the transfer. Ready can rise and fall at any time
-without a transfer. The block obeys these rules on ``out_valid`` and
-``out_data``, and the source upstream must obey them on ``in_valid`` and
-``in_data``.
+is held unchanged until the transfer or a core reset. Ready can rise and
+fall at any time without a transfer. The block obeys these rules on
+``out_valid`` and ``out_data``, and the source upstream must obey them on
+``in_valid`` and ``in_data``.
 
 A stripe has no markers. The block accepts exactly width x height words for
 a stripe, in raster order, with the settings applied at the start of that
 stripe. It returns the same number of words in the same raster order. The
 last rows of a stripe leave while no input is accepted, because five flush
 rows follow its last input row. ``in_ready`` stays low from the last input
-word of a stripe until the next stripe has started. Gaps in ``in_valid`` and
-stalls on ``out_ready`` change only the timing, never an output word.
+word of a stripe until the stripe has left the line buffer and the tile.
+Gaps in ``in_valid`` and stalls on ``out_ready`` change only the timing,
+never an output word.
 
 Ring
 ----
@@ -109,7 +114,8 @@ Address  Name          Access  Fields
 0x06     ``STATUS``    RO/W1C  0 set_valid, 1 commit_busy,
                                2 commit_dropped (write 1 to clear),
                                3 core_configured
-0x07     ``APPLIED``   RO      15:0 count of sets applied by the core
+0x07     ``APPLIED``   RO      15:0 count of sets applied by the core,
+                               modulo 65,536
 =======  ============  ======  ==========================================
 
 Bits outside the fields read as zero and ignore writes. ``COMMIT`` and
@@ -122,21 +128,22 @@ stay in the ring registers until ``COMMIT`` is written. A commit with
 ``commit_busy`` clear copies all four into the held set at once, sets
 ``set_valid`` and ``commit_busy``, and offers the held set to the core.
 ``commit_busy`` clears when the core has copied the set into its shadow set
-and the crossing is idle again. The core applies the newest shadow set at
-the start of the next stripe, with the clamps of the specification (N to
-max(4, W) to 16, width to 1 to 512, height to at least 1), and increments
-``APPLIED``. ``APPLIED`` and ``core_configured`` are returned from the core
-continuously and follow a change within 10 ``ring_clk`` cycles while
-neither reset is asserted. No status returns while the core is in reset,
-so after a core reset both keep their old values until about 16
-``core_clk`` cycles and 3 ``ring_clk`` cycles after the release. A read
-always returns a complete count, old or new.
+and the crossing is idle again. This takes at most 10 ``ring_clk`` cycles
+from the ``COMMIT`` while neither reset is asserted. The core applies the
+newest shadow set at the start of the next stripe, with the clamps of the
+specification (N to max(4, W) to 16, width to 1 to 512, height to at least
+1), and increments ``APPLIED``. ``APPLIED`` and ``core_configured`` are
+returned from the core continuously and follow a change within 10
+``ring_clk`` cycles while neither reset is asserted. After a core reset
+both keep their old values while the core is in reset and show the cleared
+values within 10 ``ring_clk`` cycles after the release. A read always
+returns a complete count, old or new.
 
 A stripe starts with the transfer of its first input word, and the newest
 shadow set is applied on that edge. ``in_ready`` rises for the first word
 of a stripe only once the previous stripe has left the block's line buffer
-and tile. After a core reset it rises only once an offer has reached the
-core.
+and tile. Up to five of its words can then still be in the output stage.
+After a core reset it rises only once an offer has reached the core.
 
 Concurrent requests
 -------------------
@@ -184,8 +191,9 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
 through a two-flop synchronizer in their own clock domain. Each must be held
-low for at least four cycles of its own clock, with that clock running. No
-port accepts a transfer while the logic behind it is in reset.
+low for at least four cycles of its own clock, with that clock running.
+Both clocks must run while either reset is released. No port accepts a
+transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -198,26 +206,32 @@ port accepts a transfer while the logic behind it is in reset.
      - Front end, line buffer, tile, output, shadow and applied sets,
        ``APPLIED`` count. Any stripe in progress is lost, including output
        words not yet transferred.
-     - ``in_ready`` and ``out_valid`` go low at the assertion and stay low
-       until a set has been applied. After the release the core asks for
-       the held set, which is offered if ``set_valid`` is set, and applies
-       it at the first stripe start. The source then sends a stripe from
-       its first word. The ring keeps serving frames.
+     - At the assertion ``in_ready`` and ``out_valid`` go low, and the
+       source may drop ``in_valid``. After the release the core asks for
+       the held set, which is offered if ``set_valid`` is set.
+       ``in_ready`` rises once an offer has reached the core after the
+       release, and ``out_valid`` with the first output word of the next
+       stripe. The core applies the set at the first stripe start, and
+       the source sends that stripe from its first word. The ring keeps
+       serving frames.
    * - ``ring_rst_n`` alone
      - Setting registers, ``set_valid``, ``commit_dropped`` and the ring
        side of the crossing. The held set keeps its contents but is not
        offered again until the next commit.
      - Frames pass unchanged and unserved from the assertion until the
-       fourth rising edge of ``ring_clk`` after the release, and are
-       served from then on. ``commit_busy`` reads set until the crossing
-       is idle, so a ``COMMIT`` in the first frames after the reset can
-       be dropped. ``APPLIED`` and ``core_configured`` read zero until the
-       status has returned once. The core keeps its sets and the streams
-       go on.
+       fourth rising edge of ``ring_clk`` after the release (the second
+       in capture), and are served from then on. ``commit_busy`` reads
+       set until the crossing is idle, so a ``COMMIT`` in the first
+       frames after the reset can be dropped. ``APPLIED`` and
+       ``core_configured`` read zero until the status has returned once,
+       which is within 10 ``ring_clk`` cycles after the release, or after
+       the core's release if that comes later. The core keeps its sets
+       and the streams go on.
    * - Both
      - Both of the above.
-     - ``set_valid`` is clear, so ``in_ready`` stays low until a set has
-       been committed. This is the state after power-up.
+     - ``set_valid`` is clear, so ``in_ready`` stays low until a
+       committed set has reached the core. This is the state after
+       power-up.
 
 A reset against a transfer has these outcomes:
 
@@ -225,8 +239,8 @@ A reset against a transfer has these outcomes:
   low, because ``in_ready`` is low. The same holds for output words and
   ``out_valid``.
 * A frame that reaches the node while its reset is asserted, or before the
-  fourth ``ring_clk`` edge after the release, is forwarded unchanged and
-  neither updates nor reads a register.
+  fourth ``ring_clk`` edge after the release (the second in capture), is
+  forwarded unchanged and neither updates nor reads a register.
 * A ring reset while an offer is in the crossing leaves the core with
   either the complete committed set or its earlier shadow set, never a
   mixture. ``APPLIED`` shows whether the set was applied.

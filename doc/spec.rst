@@ -237,11 +237,14 @@ Throughput
 A clean window moves one pixel per column load, and a column load takes
 two cycles, so clean stripes run at 2.0 cycles per accepted pixel. A dirty
 window advances W/2 pixels in N cycles. At W = 4 and N = 7 that is 3.5
-cycles per pixel, plus one padding column per row. A 4,096-pixel frame row
-is nine stripes (eight of 512 and one of 64 pixels) with eight columns of
-overlap, 4,160 stripe pixels in all, so 32 Mpx/s at 128 MHz allows
-4 x 4,096 / 4,160 = 3.94 cycles per stripe pixel; the five flush rows of a
-stripe take about 0.2 % of that, and the target is 3.92.
+cycles per pixel, plus one padding column per row. These are steady rates.
+The front end takes up to four words ahead of the line buffer.
+
+A 4,096-pixel frame row is nine stripes (eight of 512 and one of 64
+pixels) with eight columns of overlap, 4,160 stripe pixels in all, so
+32 Mpx/s at 128 MHz allows 4 x 4,096 / 4,160 = 3.94 cycles per stripe
+pixel; the five flush rows of a stripe take about 0.2 % of that, and the
+target is 3.92.
 
 Configuration and status registers
 ----------------------------------
@@ -262,7 +265,8 @@ Address  Name          Access  Fields
 0x06     ``STATUS``    RO/W1C  0 set_valid, 1 commit_busy,
                                2 commit_dropped (write 1 to clear),
                                3 core_configured
-0x07     ``APPLIED``   RO      15:0 count of sets applied by the core
+0x07     ``APPLIED``   RO      15:0 count of sets applied by the core,
+                               modulo 65,536
 =======  ============  ======  ==========================================
 
 All read-write fields reset to zero. ``COMMIT`` and bits outside the
@@ -283,7 +287,8 @@ A stripe starts with the transfer of its first input word, and the set is
 applied on that edge. The core offers the first word of a stripe
 (``in_ready`` high) only once the previous stripe has left the line buffer
 and the tile, and only while it holds an applied set or a shadow set from
-an offer since the last core reset. ``core_configured`` mirrors that the
+an offer since the last core reset. Up to five words of the previous stripe
+can then still be in the output stage. ``core_configured`` mirrors that the
 core holds an applied set. A core reset clears the count of applied sets.
 A commit that has completed (``commit_busy`` read clear) before a stripe's
 first input word is transferred therefore applies to that stripe, even
@@ -306,14 +311,15 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously
 and released through a two-flop reset synchroniser in their own domain.
 Each must be held low for at least four cycles of its own clock, with that
-clock running.
+clock running. Both clocks must run while either reset is released.
 
 A core reset alone clears the core domain: the front end, line buffer row
 state, tile, output and the shadow and applied sets. ``in_ready`` and
-``out_valid`` are low from the assertion until a set has been applied.
-After release the core asks the ring side for a set; the ring side offers
-the held set if ``set_valid`` is set, and the core applies it at the first
-stripe start. Any stripe in progress is lost.
+``out_valid`` go low at the assertion. After release the core asks the ring
+side for a set, which the ring side offers if ``set_valid`` is set.
+``in_ready`` rises once an offer has reached the core after the release,
+and ``out_valid`` with the first output word of the next stripe. The core
+applies the set at the first stripe start. Any stripe in progress is lost.
 
 A ring reset alone clears the ring domain's serving logic and registers.
 The setting registers and the commit logic take the synchronised reset
@@ -326,7 +332,8 @@ node's forwarding register has no reset, so frames arriving during a ring
 reset pass through unchanged and unserved.
 
 After power-up both resets are applied. ``set_valid`` is then clear, so
-``in_ready`` stays low until software has committed a set.
+``in_ready`` stays low until a set committed by software has reached the
+core.
 
 Ring node
 ---------
@@ -336,7 +343,7 @@ response), node number in 45:40, register address in 39:32 and data in
 31:0. ``ring_in_valid`` qualifies a frame. The node registers every frame
 once, so ``ring_out`` follows ``ring_in`` by one ``ring_clk`` cycle.
 Frames are served from the fourth rising edge of ``ring_clk`` after
-``ring_rst_n`` is released. A valid
+``ring_rst_n`` is released (the second in capture). A valid
 write or read frame carrying ``NODE`` is served: a write updates the
 register and is forwarded unchanged, and a read is forwarded as a read
 response with the register's value in bits 31:0. All other frames pass
