@@ -50,11 +50,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and chains are put in after placement; functional operation holds test_mode low, and scan_en stays free because its qualifier then holds every scan enable low"
 
-# scan_en raised and toggled with test_mode low, against the locked cases
+# scan_en raised and toggled with test_mode low, against the locked cases,
+# and a commit written while the core is held in reset
 [[extra_bench]]
 top = "dsr_scan_en_tb"
 files = ["tb/dsr_scan_en_tb.sv"]
-plusargs = ["+seed=1 +workload", "+seed=2", "+seed=3", "+seed=4", "+seed=5 +capture"]
+plusargs = ["+seed=1 +workload", "+seed=2", "+seed=3", "+seed=4", "+seed=5 +capture", "+seed=6 +commit_in_reset"]
 
 [[crossing]]
 scheme = "reset"

@@ -144,11 +144,11 @@ module dsr_scan_en_tb;
     end
   endtask
 
-  task automatic load_case(input string name);
+  task automatic load_case(input string folder, input string name);
     string path;
     int count;
     int total;
-    path = {"tests/cases/", name, ".cfg.hex"};
+    path = {folder, name, ".cfg.hex"};
     foreach (config_words[i]) config_words[i] = {1'b1, 32'h0};
     $readmemh(path, config_words);
     if (config_words[0][32]) fail({path, " is missing or empty"});
@@ -178,8 +178,8 @@ module dsr_scan_en_tb;
     end
     if (words_loaded + total + 1 > MAX_WORDS) fail($sformatf("%s: too many words for the bench", name));
 
-    read_words({"tests/cases/", name, ".in.hex"}, 1'b0, words_loaded, total);
-    read_words({"tests/cases/", name, ".out.hex"}, 1'b1, words_loaded, total);
+    read_words({folder, name, ".in.hex"}, 1'b0, words_loaded, total);
+    read_words({folder, name, ".out.hex"}, 1'b1, words_loaded, total);
     words_loaded += total + 1;
     stripes_loaded += count;
   endtask
@@ -1020,7 +1020,7 @@ module dsr_scan_en_tb;
     cases = $test$plusargs("workload") ? 12 : 11;
     for (int i = 0; i < cases; i++) begin
       first[i] = stripes_loaded;
-      load_case(names[i]);
+      load_case("tests/cases/", names[i]);
       count[i] = stripes_loaded - first[i];
       order[i] = i;
     end
@@ -1052,6 +1052,80 @@ module dsr_scan_en_tb;
     end
   endtask
 
+  // a commit written while the core is held in reset, taken at the release
+  localparam int RESET_FRAMES = 24;
+
+  task automatic run_commit_in_reset();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [7:0] addresses [5];
+    int polls;
+    scenario_t scenario;
+    scenario = scenario_begin("commit in a core reset");
+
+    // first set and its stripe
+    write_set(0);
+    ring_write(COMMIT, 32'($urandom));
+    polls = 0;
+    read_status(status);
+    while (status != 32'h1) begin
+      if (status != 32'h3 || polls >= BUSY_POLLS) fail($sformatf("STATUS %h after the first commit", status));
+      polls++;
+      read_status(status);
+    end
+    offer_upto(entry_start[1]);
+    wait_received(entry_start[1]);
+    wait_applied(1);
+    read_status(status);
+    if (status != 32'h9) fail($sformatf("STATUS %h after the first stripe, expected 00000009", status));
+
+    // core reset, STATUS on every other frame, the new set and its commit
+    // on the frames between from RESET_FRAMES on, four reads after it
+    wait_quiet();
+    core_rst_n = 1'b0;
+    addresses = '{MIX, DETECT, ITERATE, GEOMETRY, COMMIT};
+    for (int frame = 0; frame < RESET_FRAMES + 16; frame += 2) begin
+      int step;
+      logic [31:0] expected;
+      step = (frame - RESET_FRAMES) / 2;
+      if (frame < RESET_FRAMES || step > 4) begin
+        ring_read(APPLIED, value);
+        if (value != 32'h1) fail($sformatf("APPLIED %0d in frame %0d of the core reset, expected 1", value, frame));
+      end else if (addresses[step] == COMMIT) begin
+        ring_write(COMMIT, 32'($urandom));
+      end else begin
+        ring_write(addresses[step], stripe_set[1][int'(addresses[step]) - 1]);
+      end
+      expected = (frame < RESET_FRAMES || step < 4) ? 32'h9 : 32'hb;
+      read_status(status);
+      if (status != expected)
+        fail($sformatf("STATUS %h in frame %0d of the core reset, expected %h", status, frame + 1, expected));
+    end
+
+    // release, then the second stripe
+    wait_quiet();
+    core_rst_n = 1'b1;
+    offer_upto(entry_start[2]);
+    polls = 0;
+    read_status(status);
+    while (status[COMMIT_BUSY]) begin
+      if (!status[SET_VALID] || status[COMMIT_DROPPED]) fail($sformatf("STATUS %h after the core release", status));
+      polls++;
+      if (polls > BUSY_POLLS) fail("commit_busy stays set after the core release");
+      read_status(status);
+    end
+    while (sink_position < entry_start[2]) begin
+      if (!status[SET_VALID] || status[COMMIT_DROPPED]) fail($sformatf("STATUS %h after the core release", status));
+      ring_read(APPLIED, value);
+      if (value > 32'h1) fail($sformatf("APPLIED %0d after the core release, expected 0 or 1", value));
+      read_status(status);
+    end
+    wait_applied(1);
+    read_status(status);
+    if (status != 32'h9) fail($sformatf("STATUS %h after the second stripe, expected 00000009", status));
+    scenario_end(scenario, 1'b0, 1'b0);
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
@@ -1078,13 +1152,19 @@ module dsr_scan_en_tb;
       run_streams();
     join_none
 
-    build_program();
-    power_up();
-    run_ring_registers();
-
-    begin
+    if ($test$plusargs("commit_in_reset")) begin
+      load_case("tests/", "commit_in_reset");
+      append(0);
+      append(1);
+      power_up();
+      run_commit_in_reset();
+    end else begin
       scenario_t scenario;
       longint crossing_edges;
+      build_program();
+      power_up();
+      run_ring_registers();
+
       scenario = scenario_begin("stripes");
       crossing_edges = scan_crossing_edges;
       run_program();
