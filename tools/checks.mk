@@ -16,7 +16,8 @@ CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FINAL_DEF ?= $(BUILD)/6_final.def
 FINAL_GDS ?= $(BUILD)/6_final.gds
 
-.PHONY: checks check-scan check-reset-x check-scan-en check-scan-en-seen-failing rule-report check-tm2
+.PHONY: checks check-scan check-reset-x check-scan-en check-scan-en-seen-failing check-commit-in-reset-seen-failing \
+        rule-report check-tm2
 
 checks: check-scan check-reset-x rule-report check-tm2
 
@@ -109,6 +110,44 @@ check-scan-en-seen-failing: $(SCAN_EN_TB) signoff/dsr.toml
 	done; \
 	if [ -n "$$failed" ]; then echo "scan_en seen failing: PASS, release 1.4 failed$$failed"; \
 	else echo "scan_en seen failing: FAIL, the testbench passes release 1.4"; exit 1; fi
+
+# The commit_in_reset runs must fail on release 1.5, whose core asks for a
+# set while it is held in reset, so that a COMMIT written then is dropped.
+# Its RTL and file list are taken from git. Each run must also pass on this
+# checkout's RTL first, so that a bench that cannot load its data or set
+# itself up is never taken for the fault.
+COMMIT_IN_RESET_OLD ?= fd2f784
+COMMIT_IN_RESET_DIR ?= $(CHECKS_DIR)/commit_in_reset
+COMMIT_IN_RESET_RUNS := $(filter %+commit_in_reset,$(SCAN_EN_RUNS))
+
+check-commit-in-reset-seen-failing: $(CHECK_RTL) $(SCAN_EN_TB) signoff/dsr.toml
+	@[ -n "$(COMMIT_IN_RESET_RUNS)" ] \
+	  || { echo "commit_in_reset seen failing: no +commit_in_reset run for dsr_scan_en_tb in signoff/dsr.toml"; exit 1; }
+	@git merge-base --is-ancestor $(COMMIT_IN_RESET_OLD) HEAD 2>/dev/null \
+	  || { echo "commit_in_reset seen failing: commit $(COMMIT_IN_RESET_OLD) of release 1.5 is not in this checkout's history"; exit 1; }
+	rm -rf $(COMMIT_IN_RESET_DIR)
+	mkdir -p $(COMMIT_IN_RESET_DIR)/rtl $(COMMIT_IN_RESET_DIR)/release_1.5/source
+	git archive $(COMMIT_IN_RESET_OLD) rtl design.json | tar -x -C $(COMMIT_IN_RESET_DIR)/release_1.5/source
+	@sources=$$(cd $(COMMIT_IN_RESET_DIR)/release_1.5/source && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
+	  | tr ' ' '\n' | sed 's|^|$(COMMIT_IN_RESET_DIR)/release_1.5/source/|' | tr '\n' ' '); \
+	status=0; for run in $(COMMIT_IN_RESET_RUNS); do \
+	  name=$$(echo $$run | tr -d +); log=$(COMMIT_IN_RESET_DIR)/rtl/$$name.log; old=$(COMMIT_IN_RESET_DIR)/release_1.5/$$name.log; \
+	  $(call scan_en_run,$(CHECK_RTL),$$run,$$log); code=$$?; \
+	  if ! { [ $$code -eq 0 ] && [ "$$(grep -v '^$$' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; }; then \
+	    echo "commit_in_reset seen failing: $$name does not pass on this RTL (exit $$code) $$(grep -m 1 '^ERROR' $$log), see $$log"; \
+	    status=1; continue; \
+	  fi; \
+	  $(call scan_en_run,$$sources,$$run,$$old); code=$$?; \
+	  if grep -q '^BENCH PASS' $$old; then \
+	    echo "commit_in_reset seen failing: $$name passes on release 1.5"; status=1; \
+	  elif grep -B 1 '^BENCH FAIL' $$old | head -n 1 | grep -q '^ERROR '; then \
+	    echo "commit_in_reset seen failing: $$name fails on release 1.5, $$(grep -m 1 '^ERROR ' $$old)"; \
+	  else \
+	    echo "commit_in_reset seen failing: $$name ended without a verdict on release 1.5 (exit $$code), see $$old"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "commit_in_reset seen failing: PASS, release 1.5 failed every run"; \
+	else echo "commit_in_reset seen failing: FAIL"; exit 1; fi
 
 # manufacturability rules on the final layout
 RULE_DEF ?= $(FINAL_DEF)
