@@ -169,3 +169,44 @@ check-tm2: $(TM2_GDS) scripts/tm2_check.py
 	$(PYTHON_EXE) scripts/tm2_check.py $(TM2_GDS) > $(TM2_REPORT) 2>&1; status=$$?; \
 	cat $(TM2_REPORT); \
 	[ $$status -eq 0 ] && grep -q '^tm2 check: PASS' $(TM2_REPORT)
+
+# the ring node's read responses against an asynchronous ring reset: on a
+# netlist, at most one register behind ring_out_data may take ring_rst_n
+# into its data input through logic
+RING_RESPONSE_NETLIST ?= build/dsr/synth.v
+RING_RESPONSE_DIR ?= $(CHECKS_DIR)/ring_response
+
+.PHONY: check-ring-response check-ring-response-seen-failing
+
+check-ring-response: $(RING_RESPONSE_NETLIST) scripts/check_ring_response.tcl
+	mkdir -p $(RING_RESPONSE_DIR)
+	NETLIST=$(RING_RESPONSE_NETLIST) $(PNR) scripts/check_ring_response.tcl \
+	  > $(RING_RESPONSE_DIR)/$(basename $(notdir $(RING_RESPONSE_NETLIST))).log 2>&1; status=$$?; \
+	grep -A 40 '^ring response check: [0-9]' $(RING_RESPONSE_DIR)/$(basename $(notdir $(RING_RESPONSE_NETLIST))).log; \
+	[ $$status -eq 0 ] && grep -q '^ring response check: PASS' $(RING_RESPONSE_DIR)/$(basename $(notdir $(RING_RESPONSE_NETLIST))).log
+
+# The check must fail on release 1.5, whose ring reset selects the response
+# bits of the forwarding register. Its RTL is taken from git and synthesized
+# with this checkout's script.
+RING_RESPONSE_OLD ?= fd2f784
+RING_RESPONSE_OLD_DIR ?= $(CHECKS_DIR)/ring_response/release_1.5
+
+check-ring-response-seen-failing: scripts/check_ring_response.tcl tools/synth.tcl
+	@git merge-base --is-ancestor $(RING_RESPONSE_OLD) HEAD 2>/dev/null \
+	  || { echo "ring response seen failing: commit $(RING_RESPONSE_OLD) of release 1.5 is not in this checkout's history"; exit 1; }
+	rm -rf $(RING_RESPONSE_OLD_DIR)
+	mkdir -p $(addprefix $(RING_RESPONSE_OLD_DIR)/,tools build/dsr build/synth)
+	git archive $(RING_RESPONSE_OLD) rtl constraints design.json | tar -x -C $(RING_RESPONSE_OLD_DIR)
+	cp tools/synth.tcl $(RING_RESPONSE_OLD_DIR)/tools/
+	cd $(RING_RESPONSE_OLD_DIR) && $(GATESYN) tools/synth.tcl \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') > synth.log 2>&1 \
+	  || { tail -n 20 synth.log; echo "ring response seen failing: FAIL, release 1.5 did not synthesize"; exit 1; }
+	NETLIST=$(RING_RESPONSE_OLD_DIR)/build/dsr/synth.v $(PNR) scripts/check_ring_response.tcl \
+	  > $(RING_RESPONSE_OLD_DIR)/check.log 2>&1; code=$$?; \
+	grep '^ring response check: [0-9]' $(RING_RESPONSE_OLD_DIR)/check.log; \
+	if [ $$code -eq 1 ] && grep -q '^ring response check: FAIL' $(RING_RESPONSE_OLD_DIR)/check.log \
+	  && grep -qE '^ring response check: 48 ring_out_data ports, [0-9]+ registers behind them, ([2-9]|[1-9][0-9]+) with' $(RING_RESPONSE_OLD_DIR)/check.log; then \
+	  echo "ring response seen failing: PASS, release 1.5 fails the check"; \
+	else \
+	  echo "ring response seen failing: FAIL, the check gave no failure on release 1.5 (exit $$code), see $(RING_RESPONSE_OLD_DIR)/check.log"; exit 1; \
+	fi
