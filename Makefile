@@ -50,7 +50,7 @@ eco: $(BUILD)/6_eco.odb
 recover: $(BUILD)/6_recovered.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
-views: $(BUILD)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/6_final_$(corner).lib)
+views: $(BUILD)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/6_final_$(corner).lib $(BUILD)/6_final_shift_$(corner).lib)
 
 $(BUILD)/1_synth.v: $(call stamp,$(SYNTH_NETLIST))
 	mkdir -p $(BUILD)
@@ -85,16 +85,15 @@ $(BUILD)/6_recovered.odb: $(call stamp,$(BUILD)/6_eco.odb $(SETTINGS) flow/recov
 	$(call run_stage,flow/recover.tcl,6_recover)
 	grep -E '^(recover: |timing |routing violations|antenna violations|trunk )' $(LOGS)/6_recover.log
 
-# Release 1.4's routed layout, the start of the scan enable ECO, is rebuilt
-# from that release's RTL, constraints and design file, taken out of the
-# repository's history, with this checkout's flow. Its netlist and
-# parasitics must match the sums in flow/base.sha256, which release 1.4
-# recorded for its views (Release 1.4, section Hand-off views).
+# Release 1.4's routed layout, against which the sign-off holds the pins
+# and the outline, is rebuilt from that release's sources and flow, taken
+# out of the repository's history. Its netlist and parasitics must match
+# the sums in flow/base.sha256, which release 1.4 recorded for its views
+# (Release 1.4, section Hand-off views).
 BASE_COMMIT := c7b3522
 BASE_TREE := build/base
 BASE := $(BASE_TREE)/build/dsr
-BASE_FILES := Makefile flow scripts tools
-BASE_SOURCES := rtl constraints design.json
+BASE_SOURCES := Makefile flow scripts tools rtl constraints design.json
 
 .PHONY: base
 base: $(BASE_TREE)/base.ok
@@ -103,8 +102,7 @@ $(BASE_TREE)/base.ok: FORCE
 	git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null \
 	  || { echo "base: release 1.4's commit $(BASE_COMMIT) is not in this checkout's history"; exit 1; }
 	mkdir -p $(BASE_TREE)
-	rm -rf $(addprefix $(BASE_TREE)/,$(BASE_FILES) $(BASE_SOURCES))
-	cp -a $(BASE_FILES) $(BASE_TREE)/
+	rm -rf $(addprefix $(BASE_TREE)/,$(BASE_SOURCES))
 	git archive $(BASE_COMMIT) $(BASE_SOURCES) | tar -x -C $(BASE_TREE)
 	env -u MAKEFLAGS -u MAKELEVEL -u BUILD_DIR -u FUNC_SDC -u FINAL_START $(MAKE) -C $(BASE_TREE) --no-print-directory final \
 	  BUILD=build/dsr FINAL_START=build/dsr/6_recovered.odb > $(BASE_TREE)/make.log 2>&1 \
@@ -114,14 +112,7 @@ $(BASE_TREE)/base.ok: FORCE
 
 $(BASE)/6_final.odb $(BASE)/scan_chains.txt $(BASE)/4_placed.def $(BASE)/1_synth.v: $(BASE_TREE)/base.ok ;
 
-# scan enable qualifier, put into release 1.4's routed layout
-$(BUILD)/6_scan_enable.odb: $(call stamp,$(BASE)/6_final.odb $(SETTINGS) flow/scan_enable.tcl $(SDC) $(SHIFT_SDC) $(ROUTE_HOOK))
-	export BASE_DB=$(BASE)/6_final.odb; $(call run_stage,flow/scan_enable.tcl,6_scan_enable)
-	grep -E '^(scan enable: |timing |routing violations|antenna violations|trunk )' $(LOGS)/6_scan_enable.log
-
-# The final stage starts from the ECO's database; a full implementation
-# sets FINAL_START to $(BUILD)/6_recovered.odb.
-export FINAL_START ?= $(BUILD)/6_scan_enable.odb
+export FINAL_START ?= $(BUILD)/6_recovered.odb
 
 FINAL := $(addprefix $(BUILD)/6_final,.odb .def .v .sdc .lef $(foreach corner,$(TIMING_CORNERS),_$(corner).spef))
 
@@ -134,9 +125,14 @@ $(FINAL) &: $(call stamp,$(FINAL_START) $(SETTINGS) flow/final.tcl $(SDC) $(SHIF
 $(BUILD)/6_final_typ.spef: $(call stamp,$(BUILD)/6_final.odb $(SETTINGS) flow/spef.tcl)
 	export VIEW_CORNER=typ; $(call run_stage,flow/spef.tcl,6_spef_typ)
 
-# The timing views are written one corner a session.
+# The timing views are written one corner and mode a session. The shift
+# mode's views carry the scan ports' and the scan enable's arcs, which the
+# functional mode holds off.
 $(BUILD)/6_final_%.lib: $(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final_%.spef $(SETTINGS) flow/views.tcl $(SDC))
 	export VIEW_CORNER=$*; $(call run_stage,flow/views.tcl,6_views_$*)
+
+$(BUILD)/6_final_shift_%.lib: $(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final_%.spef $(SETTINGS) flow/views.tcl $(SDC) $(SHIFT_SDC))
+	export VIEW_CORNER=$* VIEW_MODE=shift; $(call run_stage,flow/views.tcl,6_views_shift_$*)
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
@@ -155,7 +151,7 @@ $(BUILD)/6_final.gds: $(call stamp,$(BUILD)/6_final.def flow/gds.py)
 # hand-off views
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift
-HANDOFF_SMALL := $(HANDOFF)/dsr.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dsr_$(corner).lib) \
+HANDOFF_SMALL := $(HANDOFF)/dsr.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dsr_$(corner).lib $(HANDOFF)/dsr_shift_$(corner).lib) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/dsr_$(mode).sdc) $(HANDOFF)/rule_report.txt
 HANDOFF_LARGE := $(HANDOFF)/dsr.gds $(HANDOFF)/dsr.v $(HANDOFF)/dsr_pg.v \
                  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dsr_$(corner).spef)
@@ -229,12 +225,19 @@ $(HANDOFF_CHECKS)/port_timing_%.txt: $(call stamp,$(BUILD)/6_final.odb $(BUILD)/
 	mkdir -p $(HANDOFF_CHECKS)
 	export VIEW_CORNER=$* PORT_TIMING=$@; $(call run_stage,scripts/port_timing.tcl,port_timing_$*)
 
-check-handoff-liberty: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dsr_$(corner).lib $(HANDOFF_CHECKS)/port_timing_$(corner).txt) \
+$(HANDOFF_CHECKS)/port_timing_shift_%.txt: $(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final_%.spef $(SETTINGS) scripts/port_timing.tcl $(SDC) $(SHIFT_SDC))
+	mkdir -p $(HANDOFF_CHECKS)
+	export VIEW_CORNER=$* VIEW_MODE=shift PORT_TIMING=$@; $(call run_stage,scripts/port_timing.tcl,port_timing_shift_$*)
+
+# each mode's views against the timer in that mode
+VIEW_NAMES := $(VIEW_CORNERS) $(addprefix shift_,$(VIEW_CORNERS))
+
+check-handoff-liberty: $(foreach view,$(VIEW_NAMES),$(HANDOFF)/dsr_$(view).lib $(HANDOFF_CHECKS)/port_timing_$(view).txt) \
     $(HANDOFF)/dsr.v $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/dsr_$(mode).sdc) scripts/check_liberty.py
-	status=0; for corner in $(VIEW_CORNERS); do \
-	  $(PYTHON_EXE) scripts/check_liberty.py $(HANDOFF)/dsr_$$corner.lib --netlist $(HANDOFF)/dsr.v \
+	status=0; for view in $(VIEW_NAMES); do \
+	  $(PYTHON_EXE) scripts/check_liberty.py $(HANDOFF)/dsr_$$view.lib --netlist $(HANDOFF)/dsr.v \
 	    $(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF)/dsr_$(mode).sdc) \
-	    --port-timing $(HANDOFF_CHECKS)/port_timing_$$corner.txt || status=1; \
+	    --port-timing $(HANDOFF_CHECKS)/port_timing_$$view.txt || status=1; \
 	done; exit $$status
 
 # The hand-off constraints must time every port exactly as the project's do.
@@ -261,9 +264,7 @@ handoff-sums: $(HANDOFF_LARGE)
 	$(PYTHON_EXE) scripts/release_sums.py $(HANDOFF_LARGE)
 
 # checks and pictures
-# The ECO keeps release 1.4's placement and scan chains, so the floorplan
-# is checked on the base.
-PLACED_BUILD ?= $(BASE)
+PLACED_BUILD ?= $(BUILD)
 
 check-floorplan: $(PLACED_BUILD)/4_placed.def $(PLACED_BUILD)/scan_chains.txt $(PLACED_BUILD)/1_synth.v
 	BUILD_DIR=$(PLACED_BUILD) DEF=$(PLACED_BUILD)/4_placed.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
@@ -286,9 +287,7 @@ outline: $(BUILD)/1_synth.v
 	NETLIST=$(BUILD)/1_synth.v $(PNR) scripts/outline.tcl
 
 # routed layout against the landing rules
-# The last routing stage is the ECO's; a full implementation sets
-# ROUTE_STAGE to 6_recover.
-ROUTE_STAGE ?= 6_scan_enable
+ROUTE_STAGE ?= 6_recover
 
 check-route: $(BUILD)/6_final.odb
 	DATABASE=$(FINAL_START) ROUTE_LOG=$(LOGS)/$(ROUTE_STAGE).log TIMING_LOG=$(LOGS)/6_final.log \
@@ -351,10 +350,13 @@ ci: bench-groups
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) check-scan-en SCAN_EN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) check-scan-en-seen-failing
+	$(MAKE) check-ring-response RING_RESPONSE_NETLIST=$(BUILD)/6_final.v
+	$(MAKE) check-ring-response-seen-failing
 
 # the whole sign-off of a clean build, then the project's own checks; every
-# step runs, and the target fails if any of them failed
-signoff: all
+# step runs, and the target fails if any of them failed. The sign-off holds
+# the pins and the outline to the base.
+signoff: all base
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
@@ -369,10 +371,13 @@ signoff: all
 	  $(MAKE) check-scan-en SCAN_EN_NETLIST=$$netlist || status=1; \
 	done; \
 	$(MAKE) check-scan-en-seen-failing || status=1; \
+	for netlist in $(SYNTH_NETLIST) $(BUILD)/6_final.v; do \
+	  $(MAKE) check-ring-response RING_RESPONSE_NETLIST=$$netlist || status=1; \
+	done; \
+	$(MAKE) check-ring-response-seen-failing || status=1; \
 	exit $$status
 
-# the scan chains that the ECO keeps
-SCAN_CHAINS ?= $(BASE)/scan_chains.txt
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 
 include tools/checks.mk
 include tools/line_buffer.mk

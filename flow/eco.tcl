@@ -42,7 +42,7 @@ protect_trunk_loads [trunks_above_layers]
 
 # port buffers
 set port_buffers {}
-foreach port [unbuffered_ports $test_control_ports] {
+foreach port [unbuffered_ports $held_test_controls] {
   set buffer [insert_buffer -buffer_cell $port_buffer -net $port \
     -buffer_name ${port}_port -net_name ${port}_port]
   lappend port_buffers $buffer
@@ -80,5 +80,5 @@ write_db $build_dir/6_eco.odb
 
 puts "eco: after"
 extract_and_report $build_dir/6_eco_after
-set unbuffered [unbuffered_ports $test_control_ports]
+set unbuffered [unbuffered_ports $held_test_controls]
 puts "eco: ports without a buffer: [llength $unbuffered] $unbuffered"

@@ -35,7 +35,12 @@ foreach side {west east} {
     lassign $macro bottom top
     if {$bottom - $y0 > $side_gap} {
       set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $bottom]
-      $blockage setMaxDensity [expr {$side eq "east" && $bottom == [$core yMax] ? $east_band_density_percent : $side_density_percent}]
+      if {$side eq "east" && $bottom == [$core yMax]} {
+        set east_band $blockage
+        $blockage setMaxDensity $east_band_first_density_percent
+      } else {
+        $blockage setMaxDensity $side_density_percent
+      }
       $blockage setSoft
       lappend side_blockages $blockage
     }
@@ -52,28 +57,38 @@ foreach {layer adjustment} $route_layer_adjustments {
 # first placement
 global_placement -density $place_density -random_seed 1
 
-# output stage out of the channels
+# units out of the channels
 # The first placement spreads part of the output stage into the channels
-# between the east macros, and its clock trunks then cross the macros. Its
-# cells go up into the band above the east stack, their heights scaled
-# from the stack's to the band's, before the chains are stitched.
-lassign [lindex [lsort -integer -index 1 -decreasing $stack(east)] 0] - stack_top east_x0
+# between the east macros, and in run 23 part of the front end into those
+# between the west macros. Their clock trunks then cross the macros, or
+# run down the die's edge beside them below their layers. Their cells go
+# up into the band above their stack, their heights scaled from the
+# stack's to the band's, before the chains are stitched.
+proc lift_out_of_channels {prefix side band_top} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  lassign [lindex [lsort -integer -index 1 -decreasing $::stack($side)] 0] - stack_top stack_x0 stack_x1
+  set band_bottom [expr {$stack_top + $::side_gap}]
+  set band_scale [expr {double($band_top - $band_bottom - $::side_gap) / ($stack_top - [$core yMin])}]
+  set lifted 0
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    if {[string match "${prefix}.*" [$inst getName]] && $x >= $stack_x0 && $x < $stack_x1 && $y < $stack_top} {
+      $inst setLocation $x [expr {$band_bottom + round(($y - [$core yMin]) * $band_scale)}]
+      incr lifted
+    }
+  }
+  return $lifted
+}
+
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
-    set band_top [[$blockage getBBox] yMin]
+    set east_band_top [[$blockage getBBox] yMin]
   }
 }
-set band_bottom [expr {$stack_top + $side_gap}]
-set band_scale [expr {double($band_top - $band_bottom - $side_gap) / ($stack_top - [$core yMin])}]
-set lifted 0
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  if {[string match "${output_instance}.*" [$inst getName]] && $x >= $east_x0 && $y < $stack_top} {
-    $inst setLocation $x [expr {$band_bottom + round(($y - [$core yMin]) * $band_scale)}]
-    incr lifted
-  }
-}
-puts "output stage cells lifted out of the east channels: $lifted"
+puts "output stage cells lifted out of the east channels: [lift_out_of_channels $output_instance east $east_band_top]"
+puts "front end cells lifted out of the west channels: [lift_out_of_channels $front_end_instance west [$core yMax]]"
+$east_band setMaxDensity $east_band_density_percent
 
 # scan chains
 source flow/scan_stitch.tcl

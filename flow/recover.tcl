@@ -14,7 +14,8 @@ source_repair_hook
 # so only the nets of resized cells are routed again. The limits of slew,
 # capacitance and fanout are repaired after it, and hold to its margin,
 # and the stage stops on any setup below recover_setup_floor at the slow
-# corner (DR-22).
+# corner (DR-22). Where the ECO stage leaves less than that floor, no cell
+# is resized and the stage stops on any setup below what it was given.
 read_db $build_dir/6_eco.odb
 read_corners
 set ::clock_tree_built 1
@@ -76,6 +77,13 @@ lassign [mode_slacks] setup_before hold_before
 # or what the ECO stage left if that is less.
 set keep [expr {max($recover_setup_floor, min($setup_before, $recover_setup_floor + $recover_setup_guard))}]
 puts [format "recover: setup %.3f ns, hold %.3f ns before; keeps %.3f ns of setup" $setup_before $hold_before $keep]
+# Where the ECO stage left less setup than the floor, no cell is resized,
+# and the stage must only keep what it was given.
+set floor [expr {min($recover_setup_floor, $setup_before)}]
+if {$setup_before < $recover_setup_floor} {
+  set recover_rounds 0
+  puts [format "recover: setup is under the floor of %.3f ns, so no cell is resized" $recover_setup_floor]
+}
 puts [format "recover: standard cells %.0f um2 before" $area_before]
 
 # cell kinds: the sizes of each kind that the flow may use, smallest first
@@ -304,13 +312,15 @@ for {set round 1} {$round <= $recover_rounds} {incr round} {
 
 # limits of slew, capacitance and fanout, then hold to its margin again,
 # since a smaller cell loads its driver less
-repair_design
-repair_hold
+if {[llength $resized] > 0} {
+  repair_design
+  repair_hold
+}
 
 lassign [mode_slacks] setup hold
 puts [format "recover: after resizing, setup %.3f ns at the slow corner, hold %.3f ns" $setup $hold]
-if {$setup < $recover_setup_floor} {
-  error [format "recover: setup %.3f ns is under the floor of %.3f ns" $setup $recover_setup_floor]
+if {$setup < $floor} {
+  error [format "recover: setup %.3f ns is under the floor of %.3f ns" $setup $floor]
 }
 
 detailed_placement
@@ -334,9 +344,9 @@ set area_after [standard_cell_area]
 puts [format "recover: standard cells %.0f um2 after, %.0f um2 recovered in %d resized cells" \
   $area_after [expr {$area_before - $area_after}] [llength $resized]]
 puts [format "recover: extracted setup %.3f ns at the slow corner, hold %.3f ns" $setup $hold]
-if {$setup < $recover_setup_floor} {
+if {$setup < $floor} {
   file delete $build_dir/6_recovered.odb
-  error [format "recover: extracted setup %.3f ns is under the floor of %.3f ns" $setup $recover_setup_floor]
+  error [format "recover: extracted setup %.3f ns is under the floor of %.3f ns" $setup $floor]
 }
 if {$hold < 0} {
   file delete $build_dir/6_recovered.odb

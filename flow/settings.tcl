@@ -149,7 +149,12 @@ set tile_density_max 0.65
 set side_density_percent 30
 # The band above the east stack also takes the output stage (place.tcl).
 set east_band_density_percent 40
+# The first placement leaves that band nearly empty for the output stage.
+# At 40 % it put the east ring's line buffer and column load there in run
+# 23, and their read data then crossed the whole stack on the top layers.
+set east_band_first_density_percent 10
 set output_instance u_output
+set front_end_instance u_front_end
 set padding_sites 1
 set padding_min_inputs 4
 
@@ -404,10 +409,8 @@ set port_buffer sg13g2_buf_2
 # The ECO stage buffers SRAM input pins over their slew limit with this
 # cell, placed between the failing pins.
 set macro_input_buffer sg13g2_buf_4
-set test_control_ports {scan_en test_mode}
-# Release 1.5's functional mode leaves scan_en free, so only test_mode
-# stays held in every mode. The scan enable ECO puts in the qualifier
-# under the name that synthesis gives it.
+# test_mode is held by case analysis in every mode, so port buffering
+# leaves it. The scan stage finds the scan enable qualifier by this name.
 set held_test_controls {test_mode}
 set scan_enable_cell sg13g2_and2_1
 set scan_enable_instance u_scan_enable.u_cell
