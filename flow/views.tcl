@@ -1,6 +1,13 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 set corner $::env(VIEW_CORNER)
+set mode func
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+}
+set view_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+set view_name [expr {$mode eq "func" ? "6_final_$corner" : "6_final_${mode}_$corner"}]
+set library_name [expr {$mode eq "func" ? "${design_name}_$corner" : "${design_name}_${mode}_$corner"}]
 
 # One corner a session, since with several loaded the model takes clock
 # to output delays from the slowest.
@@ -10,7 +17,7 @@ foreach lib $corner_libs($corner) {
 }
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 read_spef -corner $corner $build_dir/6_final_$corner.spef
 
@@ -25,5 +32,5 @@ set_drive 0 [all_inputs]
 # as each pin's max_transition.
 set_max_transition 0.6408 [current_design]
 
-write_timing_model -corner $corner -library_name ${design_name}_$corner -cell_name $design_name \
-  $build_dir/6_final_$corner.lib
+write_timing_model -corner $corner -library_name $library_name -cell_name $design_name \
+  $build_dir/$view_name.lib

@@ -155,7 +155,7 @@ def sdc_clock_ports(paths):
 
 
 def read_port_timing(path):
-    """Figures of port_timing.tcl by derate setting, direction and port."""
+    """Figures of port_timing.tcl by derate setting, and by port and clock."""
     figures = {}
     for line in open(path):
         words = line.split()
@@ -171,7 +171,7 @@ def read_port_timing(path):
                      "early": (float(words[10]), float(words[11]))}
         else:
             stop(f"{path}: unread line: {line.strip()}")
-        figures.setdefault(derate, {})[port] = entry
+        figures.setdefault(derate, {})[(port, clock)] = entry
     if set(figures) != {"constraints", "none"}:
         stop(f"{path}: expected figures with and without derates, found {sorted(figures)}")
     return figures
@@ -236,7 +236,7 @@ def main():
     compared = 0
     worst = {}
     pathless = []
-    for port, entry in sorted(figures["constraints"].items()):
+    for (port, clock), entry in sorted(figures["constraints"].items()):
         pin = pins.get(port)
         if not check(pin is not None, f"the timer times port {port}, which the Liberty lacks"):
             continue
@@ -263,8 +263,8 @@ def main():
             groups = ("rise_constraint", "fall_constraint")
         else:
             # delays are underated in the model, for the chip to derate
-            late = figures["none"][port]["late"]
-            early = figures["none"][port]["early"]
+            late = figures["none"][(port, clock)]["late"]
+            early = figures["none"][(port, clock)]["early"]
             rows = [("rising_edge", max(late), max), ("rising_edge early", min(early), min)]
             # the model's load axis counts the port's own capacitance
             own = float(pin.attributes.get("rise_capacitance", pin.attributes.get("capacitance", 0)))
@@ -288,15 +288,16 @@ def main():
     for kind, (difference, port, model, timer) in sorted(worst.items()):
         print(f"  {kind:18s} largest difference {difference * 1000:+7.2f} ps at {port} "
               f"({model:.4f} ns in the Liberty, {timer:.4f} ns in the timer)")
-    derated = [max(figures["constraints"][port]["late"]) - max(figures["none"][port]["late"])
-               for port in figures["constraints"] if "late" in figures["constraints"][port]]
+    derated = [max(figures["constraints"][key]["late"]) - max(figures["none"][key]["late"])
+               for key in figures["constraints"] if "late" in figures["constraints"][key]]
     if derated:
         print(f"  clock to output: the constraints' derates add {min(derated) * 1000:.1f} to "
               f"{max(derated) * 1000:.1f} ps in the timer, which the Liberty leaves to the chip")
     if pathless:
         print(f"  ports with a port delay but no timed path, and no check arc: {', '.join(pathless)}")
-    untimed = sorted(set(pins) - set(figures["constraints"]))
-    print(f"  arcs compared: {compared}, on {len(figures['constraints'])} ports; "
+    timed = {port for port, clock in figures["constraints"]}
+    untimed = sorted(set(pins) - timed)
+    print(f"  arcs compared: {compared}, on {len(timed)} ports and {len(figures['constraints'])} port clocks; "
           f"ports without a port delay, not compared: {', '.join(untimed)}")
     finish()
 
