@@ -241,6 +241,8 @@ A reset against a transfer has these outcomes:
 * A frame that reaches the node while its reset is asserted, or before the
   fourth ``ring_clk`` edge after the release (the second in capture), is
   forwarded unchanged and neither updates nor reads a register.
+* A frame on the edge at which ``ring_rst_n`` falls is either served or
+  forwarded unchanged, whole.
 * A ring reset while an offer is in the crossing leaves the core with
   either the complete committed set or its earlier shadow set, never a
   mixture. ``APPLIED`` shows whether the set was applied.

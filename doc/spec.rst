@@ -315,8 +315,11 @@ clock running. Both clocks must run while either reset is released.
 
 A core reset alone clears the core domain: the front end, line buffer row
 state, tile, output and the shadow and applied sets. ``in_ready`` and
-``out_valid`` go low at the assertion. After release the core asks the ring
-side for a set, which the ring side offers if ``set_valid`` is set.
+``out_valid`` go low at the assertion. The core asks the ring side for a
+set on the first core clock edge after the release, never during the
+reset, so no offer waits in the crossing while the core is in reset and a
+commit written then is accepted. The ring side offers the held set if
+``set_valid`` is set.
 ``in_ready`` rises once an offer has reached the core after the release,
 and ``out_valid`` with the first output word of the next stripe. The core
 applies the set at the first stripe start. Any stripe in progress is lost.
@@ -328,8 +331,12 @@ synchronously, so the held set never captures a half-cleared value.
 is not offered again until the next commit. The ring side treats the
 handshake as busy until its synchronised acknowledge has been seen low.
 The core keeps its shadow and applied sets and goes on processing. The ring
-node's forwarding register has no reset, so frames arriving during a ring
-reset pass through unchanged and unserved.
+node's forwarding registers have no reset, so frames arriving during a
+ring reset pass through unchanged and unserved. The reset reaches the
+decision to answer a read frame, which one flop takes, and the response
+bits are selected by that flop after the forwarding registers. A frame at
+the edge where ``ring_rst_n`` falls therefore leaves whole, either served
+or unchanged.
 
 After power-up both resets are applied. ``set_valid`` is then clear, so
 ``in_ready`` stays low until a set committed by software has reached the
@@ -456,7 +463,7 @@ Ports                             Clock              Outside (ns)  Modes
 ``scan_in[6:0]``,                 ``core_clk``       period / 4    func, shift
 ``scan_out[6:0]``
 ``scan_in[7]``, ``scan_out[7]``   ``ring_clk``       period / 4    func, shift
-``scan_en``                       ``core_clk``       period / 4    func
+``scan_en``                       both               period / 4    func, shift
 ================================  =================  ============  ===========
 
 The west stream therefore leaves 7.8125 - 3.9 - 0.25 = 3.66 ns inside the
@@ -474,8 +481,12 @@ ports are bounded the same way, to one period of their own clock, and
 their release is timed at the synchronisers. In func ``test_mode`` is
 held at 0 and ``scan_en`` is left free, timed as a level from the core
 clock's side as in the table above. The paths from ``scan_en`` end at the
-qualifier, whose output is held low through ``test_mode``. In shift both
-test controls are held at 1.
+qualifier, whose output is held low through ``test_mode``. In shift
+``test_mode`` is held at 1 and ``scan_en`` is left free, because the
+tester switches it between shift and capture cycles. It is timed from
+each clock's side, so the scan enable tree to the scan flops, the clock
+gates and the SRAMs is timed in shift at every corner. The shift mode
+therefore also times the capture cycles at the test clock.
 
 The block is one level, so flat timing across a hierarchy does not apply:
 sign-off times the whole layout at once.
