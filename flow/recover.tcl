@@ -16,6 +16,8 @@ source_repair_hook
 # and the stage stops on any setup below recover_setup_floor at the slow
 # corner (DR-22). Where the ECO stage leaves less than that floor, no cell
 # is resized and the stage stops on any setup below what it was given.
+# Where the repairs after resizing lose the floor, the stage gives every
+# size back and keeps the ECO stage's cells.
 read_db $build_dir/6_eco.odb
 read_corners
 set ::clock_tree_built 1
@@ -249,6 +251,7 @@ remove_fillers
 global_route -start_incremental
 
 set resized {}
+set original_masters [dict create]
 for {set round 1} {$round <= $recover_rounds} {incr round} {
   set cells [candidates]
   read_sdc $func_sdc
@@ -307,11 +310,17 @@ for {set round 1} {$round <= $recover_rounds} {incr round} {
     }
   }
   lappend resized {*}[dict keys $chosen_names]
+  set original_masters [dict merge $chosen_names $original_masters]
   puts [format "recover: round %d kept %d resized cells, standard cells %.0f um2" $round [dict size $chosen_names] [standard_cell_area]]
 }
 
 # limits of slew, capacitance and fanout, then hold to its margin again,
 # since a smaller cell loads its driver less
+set block [ord::get_db_block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 if {[llength $resized] > 0} {
   repair_design
   repair_hold
@@ -319,6 +328,34 @@ if {[llength $resized] > 0} {
 
 lassign [mode_slacks] setup hold
 puts [format "recover: after resizing, setup %.3f ns at the slow corner, hold %.3f ns" $setup $hold]
+
+# Where the repairs after resizing lose the floor, every size goes back and
+# the repairs' buffers come out, which leaves the ECO stage's cells.
+if {$setup < $floor && [llength $resized] > 0} {
+  set added {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+      lappend added $name
+    } elseif {[[$inst getMaster] getName] ne [dict get $masters_before $name]} {
+      replace_cell $name [dict get $masters_before $name]
+    }
+  }
+  if {[llength $added] > 0} {
+    remove_buffers {*}$added
+  }
+  set kept [lmap name $added {expr {[$block findInst $name] eq "NULL" ? [continue] : $name}}]
+  dict for {name master} $original_masters {
+    replace_cell $name $master
+  }
+  set resized {}
+  lassign [mode_slacks] setup hold
+  puts [format "recover: repairs after resizing lost the floor; %d sizes given back, %d of %d new buffers removed, setup %.3f ns, hold %.3f ns" \
+    [dict size $original_masters] [expr {[llength $added] - [llength $kept]}] [llength $added] $setup $hold]
+  foreach name $kept {
+    puts "recover: new buffer kept by the removal: $name ([[[$block findInst $name] getMaster] getName])"
+  }
+}
 if {$setup < $floor} {
   error [format "recover: setup %.3f ns is under the floor of %.3f ns" $setup $floor]
 }
