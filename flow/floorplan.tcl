@@ -72,7 +72,6 @@ foreach side {west east} x [list $west_x $east_x] {
     set y [expr {$top + ($position % 2 == 0 ? $channel_height : $back_gap)}]
     incr position
   }
-  set stack_top($side) $top
 }
 # The kit has no tap cells, so rows are only cut around the macros.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -118,17 +117,23 @@ for {set y $core_y0} {$y - $reserved_pitch / 2 < $die_height} {set y [expr {$y +
 puts [format "reserved %s: %d groups of %.2f um every %.2f um" $reserved_layer $groups $group_height $group_period]
 
 # pins
+# The pins stay where release 1.4 placed them in the regions of their
+# edges, so that the chip's wiring to the block holds from release to
+# release. Their table (flow/pins.txt) is made from that release's LEF.
 set clearance $pin_edge_clearance
-set west_low [expr {$stack_top(west) + $clearance}]
-set east_low [expr {$stack_top(east) + $clearance}]
-set east_high [expr {$keepout_y0 - $clearance}]
 set west_band_end [expr {$west_x + $sram_width}]
-set control_low [expr {($die_width - $control_pin_span) / 2}]
-set control_high [expr {($die_width + $control_pin_span) / 2}]
-set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:$west_low-[expr {$die_height - $clearance}]
-set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:$east_low-$east_high
-set_io_pin_constraint -pin_names [get_ports $pins_ring] -region top:$clearance-$west_band_end
-set_io_pin_constraint -pin_names [get_ports $pins_control] -region top:$control_low-$control_high
+set table [open $pin_table]
+set placed 0
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string match "#*" $line]} {
+    continue
+  }
+  lassign $line name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed
+}
+close $table
+puts "pins from $pin_table: $placed"
 
 # Scan ports are placed by hand: one pair over each slice of the core for
 # the core chains, and the ring chain's pair beside the ring pins.
@@ -147,7 +152,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   place_pin -pin_name scan_out\[$chain\] -layer $pin_layer_vertical \
     -location [list [expr {$x + 4 * $track_pitch_x}] $die_height] -force_to_die_boundary
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+set unplaced [lmap bterm [$block getBTerms] {
+  expr {[$bterm getSigType] in {POWER GROUND} || [$bterm getFirstPinPlacementStatus] ne "NONE" ? [continue] : [$bterm getName]}
+}]
+if {[llength $unplaced] > 0} {
+  error "pins without a place: $unplaced"
+}
 
 # scan flops
 foreach {plain scan} $scan_pairs {

@@ -109,14 +109,9 @@ set back_gap_rows 2
 set macro_halo 5.0
 
 # pins
-set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
-set pins_west {in_valid in_data* in_ready}
-set pins_east {out_valid out_data* out_ready}
-set pins_ring {ring_in_* ring_out_*}
-set pins_control {core_clk ring_clk core_rst_n ring_rst_n scan_en test_mode}
 set pin_edge_clearance 20.0
-set control_pin_span 200.0
+set pin_table flow/pins.txt
 
 # scan
 set scan_chains 8
