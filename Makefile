@@ -350,6 +350,7 @@ ci: bench-groups
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) check-scan-en SCAN_EN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) check-scan-en-seen-failing
+	$(MAKE) check-commit-in-reset-seen-failing
 	$(MAKE) check-ring-response RING_RESPONSE_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) check-ring-response-seen-failing
 
@@ -371,6 +372,7 @@ signoff: all base
 	  $(MAKE) check-scan-en SCAN_EN_NETLIST=$$netlist || status=1; \
 	done; \
 	$(MAKE) check-scan-en-seen-failing || status=1; \
+	$(MAKE) check-commit-in-reset-seen-failing || status=1; \
 	for netlist in $(SYNTH_NETLIST) $(BUILD)/6_final.v; do \
 	  $(MAKE) check-ring-response RING_RESPONSE_NETLIST=$$netlist || status=1; \
 	done; \
