@@ -53,7 +53,10 @@ if {[llength $port_buffers] > 0} {
 }
 
 # capacitance and slew limits on extracted wires
-repair_design
+# The repair sees the wires before the changed nets are routed again, and
+# in run 23's trial 4 a buffer that it added drove 318 fF after the
+# reroute, over the limit of 300 fF. It keeps a tenth in hand.
+repair_design -cap_margin $eco_cap_margin_percent
 
 buffer_macro_slew_violators eco
 

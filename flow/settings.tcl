@@ -404,6 +404,8 @@ set port_buffer sg13g2_buf_2
 # The ECO stage buffers SRAM input pins over their slew limit with this
 # cell, placed between the failing pins.
 set macro_input_buffer sg13g2_buf_4
+# share of each capacitance limit that the ECO stage's repair keeps in hand
+set eco_cap_margin_percent 10
 # test_mode is held by case analysis in every mode, so port buffering
 # leaves it. The scan stage finds the scan enable qualifier by this name.
 set held_test_controls {test_mode}
