@@ -43,7 +43,8 @@ protect_trunk_loads [trunks_above_layers]
 # port buffers
 set port_buffers {}
 foreach port [unbuffered_ports $held_test_controls] {
-  set buffer [insert_buffer -buffer_cell $port_buffer -net $port \
+  set cell [expr {[get_property [get_ports $port] direction] eq "input" ? $port_input_buffer : $port_buffer}]
+  set buffer [insert_buffer -buffer_cell $cell -net $port \
     -buffer_name ${port}_port -net_name ${port}_port]
   lappend port_buffers $buffer
   puts "eco: port $port buffered by [get_full_name $buffer]"

@@ -401,6 +401,10 @@ set antenna_cell sg13g2_antennanp
 # A port meets one buffer or delay cell and nothing else; the ECO stage
 # buffers any that lost theirs with this cell.
 set port_buffer sg13g2_buf_2
+# An input's buffer drives the logic that placement's rebuild joined to the
+# port. In run 23's pinned trial that was 180 fF on in_valid, where a
+# buf_2 took 0.49 ns with a 0.58 ns slew on the worst sign-off path.
+set port_input_buffer sg13g2_buf_8
 # The ECO stage buffers SRAM input pins over their slew limit with this
 # cell, placed between the failing pins.
 set macro_input_buffer sg13g2_buf_4
