@@ -328,8 +328,6 @@ SIGNOFF_ARGS ?=
 
 .PHONY: all ci early signoff bench-groups check-route
 
-# The sign-off compares the layout with the synthesized netlist of the
-# current RTL, which the ECO does not start from.
 all: $(SYNTH_NETLIST) gds views picture handoff
 
 bench-groups:
@@ -338,10 +336,11 @@ bench-groups:
 early: $(PLACED_BUILD)/4_placed.def
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_BUILD)/4_placed.def
 
-# every landing: the function groups, the flow at full size through
-# detailed routing and extraction (release 1.4 rebuilt, then the ECO), the
-# placed design's constraints, the routed design's rules, the last
-# netlist's equivalence and the scan enable testbench on it
+# every landing: the function groups, the flow at full size from synthesis
+# through detailed routing and extraction, the placed design's
+# constraints, the routed design's rules, the last netlist's equivalence,
+# the second testbench and the ring response check on it, and the checks
+# that must fail on releases 1.4 and 1.5
 ci: bench-groups
 	$(MAKE) check-line-buffer check-line-buffer-seen-failing
 	$(MAKE) clock-gate-equivalence
