@@ -253,6 +253,8 @@ Test controls
 -------------
 
 In functional operation the chip must hold ``test_mode`` low, and
-``scan_en`` can take any value and can toggle. In scan shift both must be
-held high. The block's behaviour in every combination of the two, capture
+``scan_en`` can take any value and can toggle. In scan test the chip
+holds ``test_mode`` high and drives ``scan_en`` high for shift cycles and
+low for capture cycles, switching it between clock edges within a
+quarter of the 40 ns test clock period. The block's behaviour in every combination of the two, capture
 included, is defined in the Doorframe-DSR specification, under Test mode.

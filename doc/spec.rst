@@ -463,7 +463,8 @@ Ports                             Clock              Outside (ns)  Modes
 ``scan_in[6:0]``,                 ``core_clk``       period / 4    func, shift
 ``scan_out[6:0]``
 ``scan_in[7]``, ``scan_out[7]``   ``ring_clk``       period / 4    func, shift
-``scan_en``                       both               period / 4    func, shift
+``scan_en``                       ``core_clk``       period / 4    func
+``scan_en``                       both               period / 4    shift
 ================================  =================  ============  ===========
 
 The west stream therefore leaves 7.8125 - 3.9 - 0.25 = 3.66 ns inside the
