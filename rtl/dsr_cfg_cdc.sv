@@ -20,10 +20,13 @@ module dsr_cfg_cdc (
   input  dsr_pkg::status_t    core_status
 );
 
+  localparam logic [4:0] SETTLE_LAST = 5'd27;
+
   logic             offer_pending;
   logic             offer_request;
   logic             offer_acknowledge_synced;
   logic             offer_idle;
+  logic             offer_asked;
   logic             wants_set_synced;
   logic             status_request_synced;
   logic             status_acknowledge;
@@ -39,7 +42,7 @@ module dsr_cfg_cdc (
   logic             shadow_clk;
   logic             status_request;
   logic             status_acknowledge_synced;
-  logic [3:0]       settle_count;
+  logic [4:0]       settle_count;
   logic             settled;
   logic             settle_clk;
   logic             status_round;
@@ -69,20 +72,24 @@ module dsr_cfg_cdc (
   assign offer_idle = !offer_pending && !offer_request && !offer_acknowledge_synced;
   assign offer_busy = !offer_idle;
 
-  // the request rises a cycle after the held set loads, to give the held set
-  // a full ring cycle to settle before the core can see the request
+  // a commit's request rises a cycle after the held set loads, to give the
+  // held set a full ring cycle to settle before the core can see the
+  // request. the core's request for the set already held needs no such
+  // cycle, which brings the set to the core sooner after its reset.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       offer_pending <= 1'b0;
     end else begin
-      offer_pending <= offer_idle && (offer_start || (wants_set_synced && set_valid));
+      offer_pending <= offer_idle && offer_start;
     end
   end
+
+  assign offer_asked = offer_idle && !offer_start && wants_set_synced && set_valid;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       offer_request <= 1'b0;
-    end else if (offer_pending) begin
+    end else if (offer_pending || offer_asked) begin
       offer_request <= 1'b1;
     end else if (offer_acknowledge_synced) begin
       offer_request <= 1'b0;
@@ -166,11 +173,13 @@ module dsr_cfg_cdc (
     .q     (status_acknowledge_synced)
   );
 
-  // the first status round after a core reset waits 16 core cycles. the reset
+  // the first status round after a core reset waits 28 core cycles. the reset
   // can drop the request just after the ring side has sampled it, and the ring
   // side still captures two ring cycles later, so the held status must not
-  // change before then.
-  assign settled = &settle_count;
+  // change before then. the wait also lets the core take the held set and
+  // start a stripe first, where the source is ready, so that the status
+  // does not return zero after the reset and then the new count.
+  assign settled = settle_count == SETTLE_LAST;
 
   dsr_clock_gate u_settle_gate (
     .clk         (core_clk),
@@ -183,7 +192,7 @@ module dsr_cfg_cdc (
     if (!core_rst_n) begin
       settle_count <= '0;
     end else begin
-      settle_count <= settle_count + 4'd1;
+      settle_count <= settle_count + 5'd1;
     end
   end
 
