@@ -135,9 +135,10 @@ specification (N to max(4, W) to 16, width to 1 to 512, height to at least
 1), and increments ``APPLIED``. ``APPLIED`` and ``core_configured`` are
 returned from the core continuously and follow a change within 10
 ``ring_clk`` cycles while neither reset is asserted. After a core reset
-both keep their old values while the core is in reset and show the cleared
-values within 10 ``ring_clk`` cycles after the release. A read always
-returns a complete count, old or new.
+both keep their old values while the core is in reset, and within 10
+``ring_clk`` cycles after the release they show the core's values since
+the reset, with ``APPLIED`` counting from zero. A read always returns a
+complete count, old or new.
 
 A stripe starts with the transfer of its first input word, and the newest
 shadow set is applied on that edge. ``in_ready`` rises for the first word

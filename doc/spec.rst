@@ -301,9 +301,14 @@ The held set lives in flops without reset and changes only while the
 crossing's handshake is idle. The ring side raises a request level; the
 core synchronises it with two flops, copies the held set on its rising
 edge and raises an acknowledge; the ring side synchronises that, drops the
-request, and is idle again once the acknowledge has fallen. Status
+request, and is idle again once the acknowledge has fallen. The request
+for a commit rises one ring cycle after the held set loads, and the
+request that answers the core's request for a set rises at once. Status
 (``APPLIED`` and ``core_configured``) returns by a second handshake of the
-same kind from the core, repeated continuously.
+same kind from the core, repeated continuously. After a core reset the
+first round waits 28 core cycles, so that, at the rated clocks with a set
+held and the source ready, the core starts a stripe before the status
+first returns.
 
 Resets
 ------
