@@ -25,32 +25,32 @@ set_propagated_clock [get_clocks {core_clk}]
 set_propagated_clock [get_clocks {ring_clk}]
 
 # west stream
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[5].color_q[21]$_DFF_P_/CLK}] -max 3.9 [get_ports {in_data[*] in_valid}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[5].color_q[21]$_DFF_P_/CLK}] -min 0.0 [get_ports {in_data[*] in_valid}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[5].color_q[21]$_DFF_P_/CLK}] -max 3.9 [get_ports {in_ready}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[5].color_q[21]$_DFF_P_/CLK}] -min 0.0 [get_ports {in_ready}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[3].color_q[16]$_DFF_P_/CLK}] -max 3.9 [get_ports {in_data[*] in_valid}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[3].color_q[16]$_DFF_P_/CLK}] -min 0.0 [get_ports {in_data[*] in_valid}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[3].color_q[16]$_DFF_P_/CLK}] -max 3.9 [get_ports {in_ready}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[3].color_q[16]$_DFF_P_/CLK}] -min 0.0 [get_ports {in_ready}]
 
 # east stream
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[5].color_q[21]$_DFF_P_/CLK}] -max 3.1 [get_ports {out_ready}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[5].color_q[21]$_DFF_P_/CLK}] -min 0.0 [get_ports {out_ready}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[5].color_q[21]$_DFF_P_/CLK}] -max 3.1 [get_ports {out_data[*] out_valid}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[5].color_q[21]$_DFF_P_/CLK}] -min 0.0 [get_ports {out_data[*] out_valid}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[3].color_q[16]$_DFF_P_/CLK}] -max 3.1 [get_ports {out_ready}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[3].color_q[16]$_DFF_P_/CLK}] -min 0.0 [get_ports {out_ready}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[3].color_q[16]$_DFF_P_/CLK}] -max 3.1 [get_ports {out_data[*] out_valid}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[3].color_q[16]$_DFF_P_/CLK}] -min 0.0 [get_ports {out_data[*] out_valid}]
 
 # register ring
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_regs.threshold[6]$_SDFF_PP0_/CLK}] -max 18.0 [get_ports {ring_in_data[*] ring_in_valid}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_regs.threshold[6]$_SDFF_PP0_/CLK}] -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_regs.threshold[6]$_SDFF_PP0_/CLK}] -max 18.0 [get_ports {ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_regs.threshold[6]$_SDFF_PP0_/CLK}] -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_regs.mix_b[1]$_SDFF_PP0_/CLK}] -max 18.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_regs.mix_b[1]$_SDFF_PP0_/CLK}] -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_regs.mix_b[1]$_SDFF_PP0_/CLK}] -max 18.0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_regs.mix_b[1]$_SDFF_PP0_/CLK}] -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # scan chains
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[5].color_q[21]$_DFF_P_/CLK}] -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[5].color_q[21]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[5].color_q[21]$_DFF_P_/CLK}] -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[5].color_q[21]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_regs.threshold[6]$_SDFF_PP0_/CLK}] -max 10.0 [get_ports {scan_in[7]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_regs.threshold[6]$_SDFF_PP0_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_regs.threshold[6]$_SDFF_PP0_/CLK}] -max 10.0 [get_ports {scan_out[7]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_regs.threshold[6]$_SDFF_PP0_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[3].color_q[16]$_DFF_P_/CLK}] -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[3].color_q[16]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[3].color_q[16]$_DFF_P_/CLK}] -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[3].color_q[16]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_regs.mix_b[1]$_SDFF_PP0_/CLK}] -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_regs.mix_b[1]$_SDFF_PP0_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_regs.mix_b[1]$_SDFF_PP0_/CLK}] -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_regs.mix_b[1]$_SDFF_PP0_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
 # core_rst_n is asserted asynchronously, so it has no launching clock. Its path is bounded to one core period instead.
@@ -74,7 +74,7 @@ set_false_path -hold -from [get_clocks {core_clk}] -to [get_clocks {ring_clk}]
 
 # scan enable
 # The tester switches scan_en between shift and capture cycles, so the scan enable tree to the scan flops, the clock gates and the SRAMs is timed from each clock's side with the scan inputs' budget.
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[5].color_q[21]$_DFF_P_/CLK}] -max 10.0 [get_ports {scan_en}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[5].color_q[21]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_en}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_regs.threshold[6]$_SDFF_PP0_/CLK}] -max 10.0 -add_delay [get_ports {scan_en}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_regs.threshold[6]$_SDFF_PP0_/CLK}] -min 0.0 -add_delay [get_ports {scan_en}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[3].color_q[16]$_DFF_P_/CLK}] -max 10.0 [get_ports {scan_en}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_tile.g_position[2].g_row[3].color_q[16]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_en}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_regs.mix_b[1]$_SDFF_PP0_/CLK}] -max 10.0 -add_delay [get_ports {scan_en}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_regs.mix_b[1]$_SDFF_PP0_/CLK}] -min 0.0 -add_delay [get_ports {scan_en}]
