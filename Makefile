@@ -56,7 +56,7 @@ $(BUILD)/1_synth.v: $(call stamp,$(SYNTH_NETLIST))
 	mkdir -p $(BUILD)
 	cp $(SYNTH_NETLIST) $@
 
-$(BUILD)/2_floorplan.odb: $(call stamp,$(BUILD)/1_synth.v $(SETTINGS) flow/floorplan.tcl)
+$(BUILD)/2_floorplan.odb: $(call stamp,$(BUILD)/1_synth.v $(SETTINGS) flow/floorplan.tcl flow/pins.txt)
 	$(call run_stage,flow/floorplan.tcl,2_floorplan)
 
 $(BUILD)/3_grid.odb: $(call stamp,$(BUILD)/2_floorplan.odb $(SETTINGS) flow/grid.tcl)

@@ -205,10 +205,6 @@ proc check_all {} {
       set previous_top [$box yMax]
       incr position
     }
-    set top_macro [lindex $stack end]
-    if {[info exists sram($top_macro)]} {
-      set stack_top($side) [[$sram($top_macro) getBBox] yMax]
-    }
   }
   report [expr {[lindex $west_stack end] == 0}] "macro 0 at the top of the west stack"
 
@@ -363,31 +359,39 @@ proc check_all {} {
   report [expr {$above_top == 0}] "shapes above $top_layer: $above_top"
 
   # pins
-  set west_low [expr {$stack_top(west)}]
-  set east_low [expr {$stack_top(east)}]
-  foreach {group edge} [list $pins_west west $pins_east east $pins_ring north $pins_control north] {
-    set wrong {}
-    set count 0
-    foreach pattern $group {
-      foreach bterm [$block getBTerms] {
-        if {![string match $pattern [$bterm getName]]} {
-          continue
-        }
-        incr count
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        switch $edge {
-          west {set ok [expr {[$box xMin] == [$die xMin] && [$box yMin] > $west_low}]}
-          east {set ok [expr {[$box xMax] == [$die xMax] && [$box yMin] > $east_low && [$box yMax] < $keepout_y0}]}
-          north {set ok [expr {[$box yMax] == [$die yMax] && [$box xMax] < $keepout_x0}]}
-        }
-        if {!$ok} {
-          lappend wrong [$bterm getName]
-        }
-      }
+  # Every functional pin stands where the pin table puts it, on its layer.
+  set table [open $pin_table]
+  set table_pins {}
+  set wrong {}
+  foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
     }
-    report [expr {$count > 0 && [llength $wrong] == 0}] \
-      "$count pins of {$group} on the $edge edge[expr {$edge eq "north" ? " outside the keep-out" : " above the stack"}] [lrange $wrong 0 4]"
+    lassign $line name layer x y
+    lappend table_pins $name
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      lappend wrong $name
+      continue
+    }
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [$bpin getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set pin_layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+    if {$cx != round($x * $dbu) || $cy != round($y * $dbu) || $pin_layer ne $layer} {
+      lappend wrong $name
+    }
   }
+  close $table
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ni {POWER GROUND} && ![regexp {^scan_(in|out)\[} $name] && $name ni $table_pins} {
+      lappend wrong $name
+    }
+  }
+  report [expr {[llength $table_pins] > 0 && [llength $wrong] == 0}] \
+    "[llength $table_pins] functional pins where $pin_table puts them [lrange $wrong 0 4]"
   set wrong {}
   foreach bterm [$block getBTerms] {
     if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
