@@ -516,3 +516,113 @@ change was planned.
        cell locked, and the stage stops if either moves.
      - The rule report on the ECO'd layout: 0 padding violations (Runs,
        run 22 and whole sign-off of run 22).
+
+Release 1.6
+-----------
+
+Release 1.5 had three faults. A ``COMMIT`` written while the core was
+held in reset was dropped, because the core's request for a set was
+raised in reset and drew an offer that the core could not take until its
+release. A read frame at the ``ring_clk`` edge where ``ring_rst_n`` fell
+could leave part response and part request, because the asynchronous
+reset reached the select of 33 forwarding bits. The scan enable tree had
+no slack in any mode, because the functional mode held ``test_mode`` low
+and the shift mode held ``scan_en`` high, so the qualifier's output was a
+constant in both. Release 1.6 mends all three in the RTL and the shift
+constraints and lays the design out again (run 23), which is not signed
+off yet. DR-31 to DR-36 were found when those changes were planned and
+laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-31
+     - high
+     - The core's request for a set reset to 1. In a core reset the ring
+       side offered the held set at once, the offer waited in the
+       crossing until the release, ``commit_busy`` read set through the
+       reset and every ``COMMIT`` meanwhile was dropped. The first stripe
+       after the release ran with the old set.
+     - The request resets to 0 and rises on the first ``core_clk`` edge
+       after the release, from a flop that the reset clears
+       (``core_running``). The ring side answers it at once, without the
+       cycle in which a commit's held set settles, and the first status
+       round after a core reset waits 28 core cycles, so that with a set
+       held and the source ready the core starts a stripe before the
+       status first returns, as it did before.
+     - The second testbench's run ``+commit_in_reset``, which follows the
+       failing sequence at the rated clocks and checks ``STATUS`` through
+       the reset, the ``COMMIT`` and the stripe after the release word
+       for word. It passes on the RTL and both netlists and fails on
+       release 1.5's RTL. The locked testbench's core reset test, which
+       failed on the request alone (Runs, run 23).
+   * - DR-32
+     - high
+     - ``addressed`` took the ring reset, which the reset port clears
+       asynchronously, and through ``reg_read`` selected the data inputs
+       of the forwarding register. A frame at the edge where the reset
+       fell could leave with command 2 or 3 and data that was partly the
+       register's value and partly the request's. A zero-delay
+       simulation cannot show it.
+     - The forwarding registers keep the frame, the read data and the
+       decision to answer in separate flops, and the response bits are
+       selected after them by the decision flop alone. ``ring_out`` stays
+       one ``ring_clk`` cycle behind ``ring_in``.
+     - The ring response check on the synthesized and final netlists:
+       of the 81 registers behind ``ring_out_data``, one takes
+       ``ring_rst_n`` through logic. On release 1.5's synthesized RTL it
+       finds 33 and fails (Runs, run 23).
+   * - DR-33
+     - medium
+     - The scan enable tree to 10,355 SCE pins, the clock gates and the
+       SRAM disables had no arrival in any mode, the hand-off views had
+       no ``scan_en`` arc, and the layout constraints that left both test
+       controls free were read by nothing.
+     - The shift mode holds only ``test_mode`` and gives ``scan_en`` the
+       scan inputs' budget from each clock's side, so the flow's hold
+       repair in both modes and the sign-off time the tree at every
+       corner. Shift-mode views carry its arcs. The unread constraints
+       were removed.
+     - The sign-off's slack, sdc and constrained checks in the shift mode
+       at every corner, and the Liberty check of the shift views against
+       the timer, per clock, on a clean build of run 23 (Runs, run 23).
+   * - DR-34
+     - high
+     - The RTL changes reach registers that the scan chains, the
+       synthesis and the crossing checks all see, so patching release
+       1.5's routed layout would need a functional patch with new scan
+       flops. A new layout of a changed netlist lands on a new placement,
+       which can lose routability or the setup margin of release 1.4.
+     - The design is laid out again from synthesis, and the sign-off's
+       frozen check holds the pins, pin order and outline to release 1.4.
+       Each trial goes through the sign-off's slack and electrical checks
+       before it is taken.
+     - Run 23's seven trials, and the sign-off's frozen check, 3 of 3,
+       with every other check but DRC, on a clean build of run 23 (Runs,
+       run 23). The whole sign-off, with DRC, has not run yet.
+   * - DR-35
+     - medium
+     - With the functional mode leaving ``scan_en`` free since release
+       1.5, the ECO stage's port check still skipped both test controls,
+       so a full layout could leave ``scan_en`` without a port buffer
+       unnoticed.
+     - The port check skips only ``test_mode``, which case analysis holds
+       in every mode.
+     - The ECO stage's count of ports without a buffer, 0, and the
+       sign-off's electrical check (Runs, run 23).
+   * - DR-36
+     - medium
+     - The response select after the forwarding registers adds a gate
+       between each ``ring_out_data`` register and its pin, and 33 more
+       registers to the ring's scan chain.
+     - The ring outputs keep 22 ns of the 40 ns period inside the block,
+       and chain 7 is stitched like the others.
+     - The port budgets in the sign-off's slack check, the Liberty check
+       and the scan shift simulation through every chain on a clean build
+       of run 23 (Runs, run 23).

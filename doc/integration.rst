@@ -9,10 +9,11 @@ chip needs for that. Ports, registers and transfer rules are defined in
 the Doorframe-DSR interface document, and the block's function in the
 Doorframe-DSR specification.
 
-Every figure below is from run 22, the layout of release 1.5, and its
-whole sign-off (Runs, whole sign-off of run 22). The views are rebuilt
-from a later layout with ``make handoff``, and the figures then change
-with it.
+Every figure below is from run 23, the layout of release 1.6, and from
+the sign-off's checks on a clean build of it, which left out DRC (Runs,
+run 23). Run 23 is not signed off yet. The views are rebuilt from a
+later layout with ``make handoff``, and the figures then change with
+it.
 
 Views
 -----
@@ -30,29 +31,32 @@ File                    Committed   Contents
 ``dsr_slow.lib``        yes         timing model at slow_1p08V_125C
 ``dsr_typ.lib``         yes         timing model at typ_1p20V_25C
 ``dsr_fast.lib``        yes         timing model at fast_1p32V_m40C
+``dsr_shift_slow.lib``  yes         timing model of scan test at slow_1p08V_125C
+``dsr_shift_typ.lib``   yes         timing model of scan test at typ_1p20V_25C
+``dsr_shift_fast.lib``  yes         timing model of scan test at fast_1p32V_m40C
 ``dsr.v``               no          netlist without supply pins, fill cells left out
 ``dsr_pg.v``            no          netlist with ``VDD`` and ``VSS`` on every cell
 ``dsr_slow.spef``       no          parasitics at the slow corner (capacitance x 1.12)
 ``dsr_typ.spef``        no          parasitics at the typical corner (nominal)
 ``dsr_fast.spef``       no          parasitics at the fast corner (capacitance x 0.88)
 ``dsr_func.sdc``        yes         constraints of functional operation
-``dsr_shift.sdc``       yes         constraints of scan shift
+``dsr_shift.sdc``       yes         constraints of scan test, shift and capture
 ``rule_report.txt``     yes         the block's own layout rules on the final layout
 ======================  ==========  ===================================================
 
 ``make handoff-sums`` prints the size and SHA-256 sum of each view that is
-not committed, for the release notes. Those of run 22, which repeat on
-every clean build:
+not committed, for the release notes. Those of run 23, which a clean
+build gives again byte for byte:
 
 .. code-block:: text
 
    file                   bytes  sha256
-   dsr.gds          176,808,166  63ad42ca4d5f208f9111bf20537bcc33ff0f9bdcc917536c27cd536f6f7a5317
-   dsr.v             30,008,267  d9184c8cf5aa4281e6d4f0b6824b990edb5a38976d990ff298060c8a3aa51e5e
-   dsr_pg.v          33,520,627  b20d49f54d03c1b24c2768bf084af0e10f7999a785d74ef18b6327e5ff088d2e
-   dsr_slow.spef    239,298,953  6975e23d2aa6802160aacc992d761ccaeeed0601c93c15981b3adf0168996a55
-   dsr_typ.spef     239,298,883  77dbb6fbb722adef6b22ed97c8515f08f165b7daeed789aae6ba63e013b4a09c
-   dsr_fast.spef    239,298,953  9561951a8f35392ed50d3da1e34df4ccac4fd8ee8b22ad2612f221c4e2690210
+   dsr.gds          176,584,250  cd458695d9d889aef14e08f9e7d8df3fc62a07061eb554a248e824e148180d94
+   dsr.v             30,222,448  6d2cadb74f11be00b38f49e06bba3826fa4b9e4bacac36d1474bd922641e7d4f
+   dsr_pg.v          33,833,640  b39dd3f6a132beb98e4ebf7420d52fff2dfd36b637fefd69b0204b76a662c391
+   dsr_slow.spef    239,592,393  a50a1b34e4bd89889c9cc0be35be77140a74c4183d96ff7daba56a208735c282
+   dsr_typ.spef     239,593,057  244c5af374934e59fc1b7700256e2a7bbc13c567ac5812516d7957a5e4a3e5cb
+   dsr_fast.spef    239,592,393  672f42e38c9f8fc75a13c3551710a5e91f0a82d98ab5f22dde4a006432882328
 
 Outline and keep-out
 --------------------
@@ -77,10 +81,10 @@ positions below are pin centres.
 =====  ==========  =====  ================================================  ============================
 Edge   Layer       Pins   Ports                                             Position (um)
 =====  ==========  =====  ================================================  ============================
-west   Metal3      66     ``in_valid``, ``in_data[63:0]``, ``in_ready``     y 1,336.86 to 1,533.42
-east   Metal3      66     ``out_valid``, ``out_data[63:0]``, ``out_ready``  y 1,199.94 to 1,254.54
-north  Metal4      98     ``ring_in_*``, ``ring_out_*``                     x 429.60 to 577.44
-north  Metal4      6      ``core_clk``, ``ring_clk``, ``core_rst_n``,       x 1,275.36 to 1,280.16
+west   Metal3      66     ``in_valid``, ``in_data[63:0]``, ``in_ready``     y 1,333.50 to 1,514.10
+east   Metal3      66     ``out_valid``, ``out_data[63:0]``, ``out_ready``  y 1,199.94 to 1,311.66
+north  Metal4      98     ``ring_in_*``, ``ring_out_*``                     x 300.96 to 430.56
+north  Metal4      6      ``core_clk``, ``ring_clk``, ``core_rst_n``,       x 1,275.36 to 1,351.20
                           ``ring_rst_n``, ``scan_en``, ``test_mode``
 north  Metal4      2      ``scan_in[7]``, ``scan_out[7]``                   x 749.28 and 751.20
 north  Metal4      14     ``scan_in[6:0]``, ``scan_out[6:0]``, in pairs     x 910.08 to 2,361.12
@@ -88,7 +92,9 @@ north  Metal4      14     ``scan_in[6:0]``, ``scan_out[6:0]``, in pairs     x 91
 =====  ==========  =====  ================================================  ============================
 
 The south edge has no pin. Each pin carries the antenna figures of the
-net behind it in the LEF.
+net behind it in the LEF. The pins have kept these places since release
+1.4: the floorplan places them from a table of that release's pins
+(``flow/pins.txt``).
 
 Supply
 ------
@@ -108,13 +114,13 @@ line wider than 5.0 um where the two run side by side for more than
 check on a merged GDS.
 
 The block's share of the static IR drop is the drop inside the block,
-limited to 3 % on each rail. Sign-off read 1.03 mV on ``VDD`` (0.09 %)
-and 1.23 mV on ``VSS`` (0.10 %) at 97.9 mW, the power of the bench's
-workload at 128 MHz and the typical corner, with an ideal source at each
-of the 28 TopMetal1 straps of a rail. The chip's power budget takes the
-block at 97.9 mW on that workload (99.5 mW in release 1.3, 128.0 mW up
-to release 1.2). The drop of the chip's grid up to the straps comes on
-top of it.
+limited to 3 % on each rail. The sign-off read 0.91 mV on ``VDD``
+(0.08 %) and 0.96 mV on ``VSS`` (0.08 %) at 96.2 mW on run 23, the power
+of the bench's workload at 128 MHz and the typical corner, with an ideal
+source at each of the 28 TopMetal1 straps of a rail. The chip's power
+budget takes the block at 96.2 mW on that workload (97.9 mW in release
+1.5, 99.5 mW in release 1.3, 128.0 mW up to release 1.2). The drop of
+the chip's grid up to the straps comes on top of it.
 
 Reserved Metal5 groups
 ----------------------
@@ -133,19 +139,19 @@ Clocks
 
 ``core_clk`` runs at 128 MHz in functional operation and ``ring_clk`` at
 25 MHz. In scan shift both run at 25 MHz. The two clocks are asynchronous.
-The figures below are the sign-off's clock check of run 22, with the mean
-insertion delay of the registers that sit on port paths and the spread
-around it.
+The figures below are the sign-off's clock check of run 23 in the
+functional mode, with the mean insertion delay of the registers that sit
+on port paths and the spread around it.
 
 ==========  ================  ==================  ===============
 Clock       Corner            Mean insertion      Skew at ports
 ==========  ================  ==================  ===============
-core_clk    slow_1p08V_125C   2.057 ns            0.106 ns
-core_clk    typ_1p20V_25C     1.339 ns            0.066 ns
-core_clk    fast_1p32V_m40C   0.921 ns            0.039 ns
-ring_clk    slow_1p08V_125C   0.992 ns            0.017 ns
-ring_clk    typ_1p20V_25C     0.643 ns            0.012 ns
-ring_clk    fast_1p32V_m40C   0.443 ns            0.012 ns
+core_clk    slow_1p08V_125C   1.924 ns            0.080 ns
+core_clk    typ_1p20V_25C     1.257 ns            0.064 ns
+core_clk    fast_1p32V_m40C   0.871 ns            0.052 ns
+ring_clk    slow_1p08V_125C   0.924 ns            0.032 ns
+ring_clk    typ_1p20V_25C     0.594 ns            0.021 ns
+ring_clk    fast_1p32V_m40C   0.406 ns            0.015 ns
 ==========  ================  ==================  ===============
 
 Each Liberty view gives the whole tree's shortest and longest insertion
@@ -178,13 +184,14 @@ layout's chain list.
 =======  =========  ========  ======================
 Chain    Clock      Length    Pins
 =======  =========  ========  ======================
-0 to 6   core_clk   1,441 or  north, over the core
-                    1,442
-7        ring_clk   228       north, beside the ring
+0 to 6   core_clk   1,442     north, over the core
+7        ring_clk   261       north, beside the ring
 =======  =========  ========  ======================
 
-Chains 1, 2, 4, 5 and 6 have 1,442 registers and chains 0 and 3 have
-1,441, 10,320 registers in all. A tester shifts at 25 MHz on both clocks.
+The chains hold 10,355 registers in all. A tester shifts and captures
+at 25 MHz on both clocks, and switches ``scan_en`` between shift and
+capture cycles with the budget of the table below, from either clock's
+side.
 
 Timing budgets
 --------------
@@ -207,23 +214,26 @@ Ports                                  Dir  Clock     func (ns)  shift (ns)
 ``scan_out[6:0]``                      out  core_clk  1.953125   10.0
 ``scan_in[7]``                         in   ring_clk  10.0       10.0
 ``scan_out[7]``                        out  ring_clk  10.0       10.0
-``scan_en``                            in   core_clk  1.953125   held
+``scan_en``                            in   core_clk  1.953125   10.0
+``scan_en``                            in   ring_clk  --         10.0
 ``core_rst_n``                         in   none      7.8125     40.0
 ``ring_rst_n``                         in   none      40.0       40.0
 =====================================  ===  ========  =========  ==========
 
 The minimum delay of every port is 0 ns. The functional SDC holds
 ``test_mode`` at 0 and leaves ``scan_en`` free with its input delay from
-the table, and the shift SDC holds both at 1. The reset rows are maximum
-delays from the port that ignore clock latency.
+``core_clk``'s side. The shift SDC holds ``test_mode`` at 1 and gives
+``scan_en`` its input delay from each clock's side, so it times the
+scan enable tree, and the capture cycles at the test clock. The reset
+rows are maximum delays from the port that ignore clock latency.
 
 The budgets count from the mean clock arrival at the block's registers, so
 the chip's clock must reach the block's pin one insertion delay ahead of
 the chip's own registers. The hand-off SDC writes this as a
 ``-reference_pin`` on every port delay. It names the register nearest the
 mean arrival at all three corners on the run's extracted layout,
-``u_tile.g_position[3].g_row[1].g_filled.filled_q$_DFF_P_/CLK`` for
-``core_clk`` and ``u_cfg_cdc.status[8]$_SDFF_PP0_/CLK`` for ``ring_clk``. The means that
+``u_tile.g_position[2].g_row[3].color_q[16]$_DFF_P_/CLK`` for
+``core_clk`` and ``u_regs.mix_b[1]$_SDFF_PP0_/CLK`` for ``ring_clk``. The means that
 this choice was made against are given below, from the flow's own
 extraction with the kit's cell library. The sign-off's means in the
 Clocks table come from its own extraction and the older library
@@ -232,8 +242,8 @@ revision that it reads.
 ==========  =========  =========  =========
 Clock       slow (ns)  typ (ns)   fast (ns)
 ==========  =========  =========  =========
-core_clk    2.108      1.351      0.912
-ring_clk    1.014      0.650      0.443
+core_clk    1.960      1.256      0.851
+ring_clk    0.947      0.602      0.407
 ==========  =========  =========  =========
 
 The SDC files are plain SDC and read without anything of this repository.
@@ -247,10 +257,14 @@ Timing models
 -------------
 
 Each Liberty view is one cell, ``dsr``, written from the final layout with
-its extracted parasitics at that corner, one corner a session. Setup and
+its extracted parasitics at that corner, one corner and mode a session.
+The functional views hold ``test_mode`` low, so they have no arc for
+``scan_en`` or the scan ports. The views of scan test hold it high and
+carry the scan ports' arcs and ``scan_en``'s setup and hold arcs to both
+clocks, for the chip's test timing. Setup and
 hold constraints at the input pins include the block's 5 % on-chip
 variation derates. Clock-to-output delays do not, so the chip's own cell
-derate applies to them once. At run 22 the derates add 31 to 163 ps to a
+derate applies to them once. At run 23 the derates add 29 to 177 ps to a
 clock-to-output path, depending on corner and port. The model's load axis
 counts the output pin's own capacitance. The block's exceptions that name
 ``-to`` or ``-through`` are left out of the model, which can make the
@@ -265,9 +279,9 @@ transition and every output's load within that limit, which an
 sg13g2_buf_4 driver and the 10 fF load of the constraints meet by far.
 
 The project's Liberty check compares every port arc of each view with the
-timer on the same database at the same corner, and allows 5 ps. At run 22
-every view lies within 2.6 ps of the timer (setup within 1.1 ps, clock to
-output within 2.6 ps, hold within 0.01 ps).
+timer on the same database at the same corner and mode, and allows 5 ps.
+A port with two clocks is compared at each clock's own registers. At run
+23 every view lies within 2.3 ps of the timer.
 
 Left to the chip
 ----------------
@@ -283,9 +297,10 @@ Left to the chip
 * Holding the test controls at the levels of each mode (Doorframe-DSR
   interface, Test controls).
 
-The block's rule report (``rule_report.txt``) passes at run 22: every
-clock trunk lies on Metal4 and Metal5, and the padding and the reserved
-Metal5 groups are clear.
+The block's rule report (``rule_report.txt``) of run 23 fails on one
+jog of 0.48 um below Metal4 on a clock trunk net; every other trunk lies
+on Metal4 and Metal5, and the padding and the reserved Metal5 groups are
+clear (Runs, run 23).
 
 Rebuilding the views
 --------------------

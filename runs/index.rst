@@ -56,6 +56,19 @@ side 30 %     Global route congestion     global route    -2.110    -7.48     -0
 22, check     Run 22: scan enable ECO     sign-off        0.294     0         0.093     --        --     63 %
 22, sign-off  Whole sign-off of run 22    sign-off        0.294     0         0.093     --        --     63 %
 22, release   Whole sign-off of run 22    release         0.294     0         0.093     --        --     63 %
+23, trial 1   Run 23: the full layout     detailed route  -1.214    -39.36    -0.021    2         254    63 %
+23, trial 2   Run 23: the full layout     recovery        0.082     0         0.080     1         0      63 %
+23, trial 3   Run 23: the full layout     final           0.082     0         0.080     1         0      63 %
+23, t3 check  Run 23: the full layout     sign-off slack  0.434     0         0.089     --        --     63 %
+23, trial 4   Run 23: the full layout     final           0.121     0         0.080     2         0      63 %
+23, t4 check  Run 23: the full layout     sign-off slack  0.313     0         0.077     --        --     63 %
+23, trial 5   Run 23: the full layout     final           0.034     0         0.080     2         0      63 %
+23, t5 check  Run 23: the full layout     sign-off slack  0.260     0         0.086     --        --     63 %
+23, trial 6   Run 23: the full layout     final           0.160     0         0.080     2         0      63 %
+23, t6 check  Run 23: the full layout     sign-off slack  0.480     0         0.086     --        --     63 %
+23            Run 23: the full layout     final           0.117     0         0.081     1         0      64 %
+23, check     Run 23: the full layout     sign-off slack  0.300     0         0.084     --        --     64 %
+23, no DRC    Run 23: the full layout     sign-off        0.300     0         0.084     --        --     64 %
 ============  ==========================  ==============  ========  ========  ========  ========  =====  ======
 
 The trial's slack is that of cells alone, without wires. The sign-off row
@@ -90,6 +103,17 @@ buffer put in by an ECO stage (DR-26 to DR-30). Its first global route
 is release 1.4's. Its row "check" is the sign-off's slack, electrical,
 frozen, logic and function checks on the trial build (Runs, run 22).
 Run 22 is release 1.5.
+
+Run 23 lays out release 1.6 in full again, from synthesis, with the
+pins of release 1.4 (DR-31 to DR-36). Its trials 1 to 6 changed the
+flow, and trial 7, which is run 23, the RTL of the crossing too; trial
+6's whole sign-off stopped on the locked testbench. The rows "check"
+are the sign-off's slack and electrical checks on a trial's build; that
+of trial 4 failed the electrical check. The row "no DRC" is every check
+of the sign-off but DRC on a clean build of run 23, which all passed.
+Run 23 is not signed off: its rule report fails on 0.48 um of trunk
+wire below Metal4, and its whole sign-off, with DRC, has not run (Runs,
+run 23).
 
 From run 12 on, the flow's timing uses its own parasitics and the kit's
 cell library, which reads setup up to 0.23 ns slower than the older
