@@ -54,9 +54,9 @@ if {[llength $port_buffers] > 0} {
 }
 
 # capacitance and slew limits on extracted wires
-# The repair sees the wires before the changed nets are routed again, and
-# in run 23's trial 4 a buffer that it added drove 318 fF after the
-# reroute, over the limit of 300 fF. It keeps a tenth in hand.
+# The repair sees the wires before the changed nets are routed again, so
+# a buffer that it adds can drive more than its limit once they are. It
+# keeps a tenth of each capacitance limit in hand.
 repair_design -cap_margin $eco_cap_margin_percent
 
 buffer_macro_slew_violators eco

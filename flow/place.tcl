@@ -58,8 +58,8 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_placement -density $place_density -random_seed 1
 
 # units out of the channels
-# The first placement spreads part of the output stage into the channels
-# between the east macros, and in run 23 part of the front end into those
+# The first placement can spread part of the output stage into the
+# channels between the east macros, and part of the front end into those
 # between the west macros. Their clock trunks then cross the macros, or
 # run down the die's edge beside them below their layers. Their cells go
 # up into the band above their stack, their heights scaled from the

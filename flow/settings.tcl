@@ -145,8 +145,8 @@ set side_density_percent 30
 # The band above the east stack also takes the output stage (place.tcl).
 set east_band_density_percent 40
 # The first placement leaves that band nearly empty for the output stage.
-# At 40 % it put the east ring's line buffer and column load there in run
-# 23, and their read data then crossed the whole stack on the top layers.
+# At 40 % it can draw the east ring's line buffer and column load there,
+# and their read data then cross the whole stack on the top layers.
 set east_band_first_density_percent 10
 set output_instance u_output
 set front_end_instance u_front_end
@@ -402,8 +402,7 @@ set antenna_cell sg13g2_antennanp
 # buffers any that lost theirs with this cell.
 set port_buffer sg13g2_buf_2
 # An input's buffer drives the logic that placement's rebuild joined to the
-# port. In run 23's pinned trial that was 180 fF on in_valid, where a
-# buf_2 took 0.49 ns with a 0.58 ns slew on the worst sign-off path.
+# port, which can be a long, heavy net, and no later repair sizes it.
 set port_input_buffer sg13g2_buf_8
 # The ECO stage buffers SRAM input pins over their slew limit with this
 # cell, placed between the failing pins.
