@@ -71,17 +71,17 @@ $(BUILD)/5_cts.odb: $(call stamp,$(BUILD)/4_placed.odb $(SETTINGS) flow/cts.tcl 
 	$(call run_stage,flow/cts.tcl,5_cts)
 	grep -E '^(sram [0-9] branch|clock trunk nets|timing )' $(LOGS)/5_cts.log
 
-$(BUILD)/6_routed.odb: $(call stamp,$(BUILD)/5_cts.odb $(SETTINGS) flow/route.tcl flow/trunk_stacks.tcl $(SDC) $(SHIFT_SDC) $(ROUTE_HOOK) $(REPAIR_HOOK))
+$(BUILD)/6_routed.odb: $(call stamp,$(BUILD)/5_cts.odb $(SETTINGS) flow/route.tcl flow/trunk_stacks.tcl flow/trunk_jogs.tcl $(SDC) $(SHIFT_SDC) $(ROUTE_HOOK) $(REPAIR_HOOK))
 	$(call run_stage,flow/route.tcl,6_routed)
 	grep -E '^(timing |congested gcells|antenna violations|routing violations|trunk )' $(LOGS)/6_routed.log
 
 # the last misses, mended on the routed database
-$(BUILD)/6_eco.odb: $(call stamp,$(BUILD)/6_routed.odb $(SETTINGS) flow/eco.tcl flow/trunk_stacks.tcl $(SDC) $(SHIFT_SDC) $(ROUTE_HOOK) $(REPAIR_HOOK))
+$(BUILD)/6_eco.odb: $(call stamp,$(BUILD)/6_routed.odb $(SETTINGS) flow/eco.tcl flow/trunk_stacks.tcl flow/trunk_jogs.tcl $(SDC) $(SHIFT_SDC) $(ROUTE_HOOK) $(REPAIR_HOOK))
 	$(call run_stage,flow/eco.tcl,6_eco)
 	grep -E '^(eco: |timing |routing violations|antenna violations|trunk )' $(LOGS)/6_eco.log
 
 # area recovery on the routed database, after the ECO stage's hold repair
-$(BUILD)/6_recovered.odb: $(call stamp,$(BUILD)/6_eco.odb $(SETTINGS) flow/recover.tcl flow/trunk_stacks.tcl $(SDC) $(SHIFT_SDC) $(ROUTE_HOOK) $(REPAIR_HOOK))
+$(BUILD)/6_recovered.odb: $(call stamp,$(BUILD)/6_eco.odb $(SETTINGS) flow/recover.tcl flow/trunk_stacks.tcl flow/trunk_jogs.tcl $(SDC) $(SHIFT_SDC) $(ROUTE_HOOK) $(REPAIR_HOOK))
 	$(call run_stage,flow/recover.tcl,6_recover)
 	grep -E '^(recover: |timing |routing violations|antenna violations|trunk )' $(LOGS)/6_recover.log
 

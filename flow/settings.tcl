@@ -866,6 +866,15 @@ proc route_trunks_first {drc_report} {
       puts "trunk nets routed again: [llength $rerouted], violations [detailed_route_num_drvs]"
       release_wires $held
     }
+    # A jog that the rounds leave is straightened on the wire itself.
+    set jogged [trunks_below_layers]
+    if {[llength $jogged] > 0} {
+      uplevel #0 source flow/trunk_jogs.tcl
+      foreach net $jogged {
+        puts "trunk jog: [straighten_trunk_jog $net]"
+      }
+      puts "trunk nets with wire below their layers after straightening: [llength [trunks_below_layers]]"
+    }
   }
 
   set routed [lmap net $trunks {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]
