@@ -626,3 +626,18 @@ laid out.
      - The port budgets in the sign-off's slack check, the Liberty check
        and the scan shift simulation through every chain on a clean build
        of run 23 (Runs, run 23).
+   * - DR-37
+     - medium
+     - The router set one tile clock net's Via3 a track along Metal3
+       from the via stack at a clock buffer's input beside SRAM 9, in
+       every round of routing and cell moves, so the rule report failed
+       on 0.48 um of trunk wire below Metal4 (run 23).
+     - After the rounds, the routing stage edits such a wire: the Via3,
+       the Metal4 wire from it and the via up to Metal5 move back over
+       the stack, and the Metal3 run gives way to the stack's patch
+       (``flow/trunk_jogs.tcl``). The detailed route that follows checks
+       the edited wire with all other wires.
+     - The rule report of run 24, with no trunk wire below Metal4, the
+       router's count of no violation after the edit, and the
+       sign-off's routing, DRC and LVS checks on run 24 (Runs, run 24;
+       whole sign-off of run 24).
