@@ -529,9 +529,9 @@ reset reached the select of 33 forwarding bits. The scan enable tree had
 no slack in any mode, because the functional mode held ``test_mode`` low
 and the shift mode held ``scan_en`` high, so the qualifier's output was a
 constant in both. Release 1.6 mends all three in the RTL and the shift
-constraints and lays the design out again (run 23), which is not signed
-off yet. DR-31 to DR-36 were found when those changes were planned and
-laid out.
+constraints and lays the design out again (run 24), which the whole
+sign-off and a release run passed. DR-31 to DR-37 were found when those
+changes were planned and laid out.
 
 .. list-table::
    :header-rows: 1
@@ -603,9 +603,9 @@ laid out.
        frozen check holds the pins, pin order and outline to release 1.4.
        Each trial goes through the sign-off's slack and electrical checks
        before it is taken.
-     - Run 23's seven trials, and the sign-off's frozen check, 3 of 3,
-       with every other check but DRC, on a clean build of run 23 (Runs,
-       run 23). The whole sign-off, with DRC, has not run yet.
+     - Run 23's seven trials, and the whole sign-off of run 24 on a
+       clean build, the frozen check at 3 of 3 among its checks (Runs,
+       run 23; whole sign-off of run 24).
    * - DR-35
      - medium
      - With the functional mode leaving ``scan_en`` free since release

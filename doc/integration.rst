@@ -9,11 +9,10 @@ chip needs for that. Ports, registers and transfer rules are defined in
 the Doorframe-DSR interface document, and the block's function in the
 Doorframe-DSR specification.
 
-Every figure below is from run 23, the layout of release 1.6, and from
-the sign-off's checks on a clean build of it, which left out DRC (Runs,
-run 23). Run 23 is not signed off yet. The views are rebuilt from a
-later layout with ``make handoff``, and the figures then change with
-it.
+Every figure below is from run 24, the layout of release 1.6, and from
+its whole sign-off (Runs, run 24 and whole sign-off of run 24). The
+views are rebuilt from a later layout with ``make handoff``, and the
+figures then change with it.
 
 Views
 -----
@@ -45,18 +44,18 @@ File                    Committed   Contents
 ======================  ==========  ===================================================
 
 ``make handoff-sums`` prints the size and SHA-256 sum of each view that is
-not committed, for the release notes. Those of run 23, which a clean
-build gives again byte for byte:
+not committed, for the release notes. Those of run 24, which the whole
+sign-off's build and the release run's fresh clone both gave:
 
 .. code-block:: text
 
    file                   bytes  sha256
-   dsr.gds          176,584,250  cd458695d9d889aef14e08f9e7d8df3fc62a07061eb554a248e824e148180d94
-   dsr.v             30,222,448  6d2cadb74f11be00b38f49e06bba3826fa4b9e4bacac36d1474bd922641e7d4f
-   dsr_pg.v          33,833,640  b39dd3f6a132beb98e4ebf7420d52fff2dfd36b637fefd69b0204b76a662c391
-   dsr_slow.spef    239,592,393  a50a1b34e4bd89889c9cc0be35be77140a74c4183d96ff7daba56a208735c282
-   dsr_typ.spef     239,593,057  244c5af374934e59fc1b7700256e2a7bbc13c567ac5812516d7957a5e4a3e5cb
-   dsr_fast.spef    239,592,393  672f42e38c9f8fc75a13c3551710a5e91f0a82d98ab5f22dde4a006432882328
+   dsr.gds          176,587,606  1ee273afff536977717f2e6fda5c3c73fbac643c0ad103cfb16ee86cfe28172e
+   dsr.v             30,222,448  daff77db5b89a765037bd33990049296ae25d691392e58a75265f1da8f982aa9
+   dsr_pg.v          33,833,640  1b2ffca91384c72459ec5450fb54529a5a305f4f6719ef46efeab10c7fdf2d94
+   dsr_slow.spef    239,596,065  122c1a0b2821d92cbf9320667cc74734a0716e2d3073d6e32eff54ceb733dd7a
+   dsr_typ.spef     239,596,729  d14c0e16891a42643875b891df318c84821ae621ba9e4a0783e7cc33d30402f7
+   dsr_fast.spef    239,596,065  c1d35ed2a14723f365c170dcaf4a6bae6f9e2d98573013417c4a9fb7cee602e6
 
 Outline and keep-out
 --------------------
@@ -115,7 +114,7 @@ check on a merged GDS.
 
 The block's share of the static IR drop is the drop inside the block,
 limited to 3 % on each rail. The sign-off read 0.91 mV on ``VDD``
-(0.08 %) and 0.96 mV on ``VSS`` (0.08 %) at 96.2 mW on run 23, the power
+(0.08 %) and 0.96 mV on ``VSS`` (0.08 %) at 96.2 mW on run 24, the power
 of the bench's workload at 128 MHz and the typical corner, with an ideal
 source at each of the 28 TopMetal1 straps of a rail. The chip's power
 budget takes the block at 96.2 mW on that workload (97.9 mW in release
@@ -139,7 +138,7 @@ Clocks
 
 ``core_clk`` runs at 128 MHz in functional operation and ``ring_clk`` at
 25 MHz. In scan shift both run at 25 MHz. The two clocks are asynchronous.
-The figures below are the sign-off's clock check of run 23 in the
+The figures below are the sign-off's clock check of run 24 in the
 functional mode, with the mean insertion delay of the registers that sit
 on port paths and the spread around it.
 
@@ -264,7 +263,7 @@ carry the scan ports' arcs and ``scan_en``'s setup and hold arcs to both
 clocks, for the chip's test timing. Setup and
 hold constraints at the input pins include the block's 5 % on-chip
 variation derates. Clock-to-output delays do not, so the chip's own cell
-derate applies to them once. At run 23 the derates add 29 to 177 ps to a
+derate applies to them once. At run 24 the derates add 29 to 177 ps to a
 clock-to-output path, depending on corner and port. The model's load axis
 counts the output pin's own capacitance. The block's exceptions that name
 ``-to`` or ``-through`` are left out of the model, which can make the
@@ -281,7 +280,7 @@ sg13g2_buf_4 driver and the 10 fF load of the constraints meet by far.
 The project's Liberty check compares every port arc of each view with the
 timer on the same database at the same corner and mode, and allows 5 ps.
 A port with two clocks is compared at each clock's own registers. At run
-23 every view lies within 2.3 ps of the timer.
+24 every view lies within 2.3 ps of the timer.
 
 Left to the chip
 ----------------
@@ -297,10 +296,10 @@ Left to the chip
 * Holding the test controls at the levels of each mode (Doorframe-DSR
   interface, Test controls).
 
-The block's rule report (``rule_report.txt``) of run 23 fails on one
-jog of 0.48 um below Metal4 on a clock trunk net; every other trunk lies
-on Metal4 and Metal5, and the padding and the reserved Metal5 groups are
-clear (Runs, run 23).
+The block's rule report (``rule_report.txt``) of run 24 passes: every
+clock trunk lies on Metal4 and Metal5 but for the via stacks at its
+pins, and the padding and the reserved Metal5 groups are clear (Runs,
+run 24).
 
 Rebuilding the views
 --------------------

@@ -69,6 +69,10 @@ side 30 %     Global route congestion     global route    -2.110    -7.48     -0
 23            Run 23: the full layout     final           0.117     0         0.081     1         0      64 %
 23, check     Run 23: the full layout     sign-off slack  0.300     0         0.084     --        --     64 %
 23, no DRC    Run 23: the full layout     sign-off        0.300     0         0.084     --        --     64 %
+24            Run 24: the trunk jog       final           0.117     0         0.081     1         0      64 %
+24, check     Run 24: the trunk jog       sign-off slack  0.300     0         0.084     --        --     64 %
+24, sign-off  Whole sign-off of run 24    sign-off        0.300     0         0.084     --        --     64 %
+24, release   Whole sign-off of run 24    release         0.300     0         0.084     --        --     64 %
 ============  ==========================  ==============  ========  ========  ========  ========  =====  ======
 
 The trial's slack is that of cells alone, without wires. The sign-off row
@@ -112,16 +116,22 @@ are the sign-off's slack and electrical checks on a trial's build; that
 of trial 4 failed the electrical check. The row "no DRC" is every check
 of the sign-off but DRC on a clean build of run 23, which all passed.
 Run 23 is not signed off: its rule report fails on 0.48 um of trunk
-wire below Metal4, and its whole sign-off, with DRC, has not run (Runs,
+wire below Metal4, and its whole sign-off, with DRC, did not run (Runs,
 run 23).
+
+Run 24 is run 23's flow with that jog straightened on the wire after the
+routing rounds (DR-37). Its row "check" is the sign-off's slack and
+electrical checks on its clean build. Its whole sign-off passed on that
+build, and a release run from a fresh clone passed too. Run 24 is
+release 1.6.
 
 From run 12 on, the flow's timing uses its own parasitics and the kit's
 cell library, which reads setup up to 0.23 ns slower than the older
 revision that the sign-off reads (the parasitics correlation record).
 
-``runs/signoff.csv`` holds the figures of the whole sign-off of run 22.
+``runs/signoff.csv`` holds the figures of the whole sign-off of run 24.
 The sign-off command wrote it (``--record``), and its record check
-compares later runs with it; the whole sign-offs of runs 17 and 21
+compares later runs with it; the whole sign-offs of runs 17, 21 and 22
 wrote it before. The mutants that survive are treated in the record of
 mutant survivors.
 

@@ -281,10 +281,13 @@ leaves mutant 14 as a fourth survivor there.
 Release 1.6
 -----------
 
-The RTL of release 1.6 (run 23) changes the crossing and the ring node.
-The sign-off's mutant check on it, on a clean build, drew the same
+The RTL of release 1.6 (runs 23 and 24) changes the crossing and the
+ring node. The sign-off's mutant check on it, on clean builds of both
+runs, drew the same
 survivors: 10, 20 and 21, for the reasons above, with 100 % of lines and
 branches covered by the locked testbench and the bench figures 2,
 3.5063, 2.2122 and 63,990 cycles. The check counted both testbenches.
 By the locked testbench alone, which binds at a release, it gave 86.7 %
-of the draw caught, 26 of 30, as in release 1.5.
+of the draw caught, 26 of 30, as in release 1.5. The release run of run 24 gave the
+same, with survivors 10, 14, 20 and 21 (Runs, whole sign-off of run
+24).
