@@ -247,12 +247,13 @@ A reset against a transfer has these outcomes:
 * A ring reset while an offer is in the crossing leaves the core with
   either the complete committed set or its earlier shadow set, never a
   mixture. ``APPLIED`` shows whether the set was applied.
-* An offer in the crossing when ``core_rst_n`` falls, one that answers
-  the core's request and starts on one of the next two ``ring_clk``
-  edges, and one that a commit accepted in the reset makes, are taken by
-  the core after its release and applied at its first stripe start.
-  ``commit_busy`` reads set until then, so a further ``COMMIT`` is
-  dropped.
+* An offer that answers the core's request and starts on one of the
+  next two ``ring_clk`` edges, and one that a commit accepted in the
+  reset makes, are taken by the core after its release and applied at
+  its first stripe start. ``commit_busy`` reads set until the core has
+  taken them, so a further ``COMMIT`` is dropped. An offer in the
+  crossing when ``core_rst_n`` falls either waits in the same way or
+  completes in the reset. After the release the core takes the held set.
 
 Test controls
 -------------

@@ -20,11 +20,14 @@ Changes from 1.5
   draws an offer. Unless an offer is under way at the assertion (in the
   crossing, or answering the core's request on the first two
   ``ring_clk`` edges of the reset), ``commit_busy`` reads clear in the
-  reset and a ``COMMIT`` is accepted and applied at the first stripe
-  after the release. The ring side answers the core's request at once,
-  and the first status round after a core reset waits 28 core cycles
-  instead of 16, so that with a set held and the source ready the core
-  starts a stripe before the status first returns.
+  reset, and the first ``COMMIT`` written in it is accepted and applied
+  at the first stripe after the release. A second ``COMMIT`` in the same
+  reset is dropped. An offer in the crossing at the assertion either
+  waits for the release or completes in the reset (Doorframe-DSR
+  specification, Resets). The ring side answers the core's request at
+  once, and the first status round after a core reset waits 28 core
+  cycles instead of 16, so that with a set held and the source ready the
+  core starts a stripe before the status first returns.
 * RTL, ring node (``rtl/dsr_ring_node.sv``): the forwarding registers
   keep the frame (``forwarded``), the read data (``read_data``) and the
   decision to answer (``answered``) apart, and the response bits are

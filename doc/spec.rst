@@ -323,12 +323,14 @@ state, tile, output and the shadow and applied sets. ``in_ready`` and
 ``out_valid`` go low at the assertion. The core asks the ring side for a
 set on the first core clock edge after the release, never during the
 reset. The ring side offers the held set if ``set_valid`` is set. An offer
-waits in the crossing until the core takes it after the release if it is
-in the crossing when the reset is asserted, if a commit makes it during
-the reset, or if it answers the core's request and starts on one of the
-first two ``ring_clk`` edges of the reset, before the request's fall has
-passed its synchroniser. ``commit_busy`` reads set while an offer waits,
-so a further commit then is dropped.
+waits in the crossing until the core takes it after the release if a
+commit makes it during the reset, or if it answers the core's request and
+starts on one of the first two ``ring_clk`` edges of the reset, before the
+request's fall has passed its synchroniser. An offer in the crossing when
+the reset is asserted waits in the same way unless the core has already
+copied it. One that the core has copied can instead complete in the
+reset, and the reset clears the copy with the shadow set. ``commit_busy``
+reads set while an offer waits, so a further commit then is dropped.
 ``in_ready`` rises once an offer has reached the core after the release,
 and ``out_valid`` with the first output word of the next stripe. The core
 applies the set at the first stripe start. Any stripe in progress is lost.
